@@ -122,8 +122,13 @@ set spine_center [expr {($spine_bottom + $spine_top) / 2}]
 
 # Die outline
 # The die is symmetric about the spine centre and about the middle of the tile rows.
-set die_width [expr {2 * $margin_x + 3 * $tile_pitch + $tile_width}]
-set die_height [expr {2 * $spine_center}]
+# The outline is frozen at 512.88 x 193.128 um, and a tile view that would move it stops the floorplan.
+set die_width [um 512.88]
+set die_height [um 193.128]
+if {2 * $margin_x + 3 * $tile_pitch + $tile_width != $die_width || 2 * $spine_center != $die_height} {
+  error [format "tiles and spine need a die of %.3f x %.3f um, not the frozen outline" \
+    [expr {double(2 * $margin_x + 3 * $tile_pitch + $tile_width) / $dbu}] [expr {double(2 * $spine_center) / $dbu}]]
+}
 set row_height [um 0.27]
 set site_width [um 0.054]
 set core_x [expr {int(ceil(double([um 1.0]) / $site_width)) * $site_width}]
