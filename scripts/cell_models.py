@@ -17,6 +17,47 @@ PRIMITIVE = re.compile(r"^primitive\s+(\w+)\b.*?^endprimitive\b", re.S | re.M)
 MODULE = re.compile(r"^module\s+(\w+)\b.*?^endmodule\b", re.S | re.M)
 SPECIFY = re.compile(r"^\s*specify\b.*?^\s*endspecify\b[^\n]*\n", re.S | re.M)
 DELAYED = re.compile(r"^(\s*)wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;", re.M)
+UDP_INSTANCE = re.compile(r"^(\s*)(altos_\w+)\s*(?:\w+\s*)?\(([^;]*)\)\s*;", re.M)
+
+# Storage without delays or unknowns, for two-state simulators that take no UDP tables (Verilator).
+# The kit's gates around each UDP stay as they are, so every cell keeps the kit's function.
+CYCLE_STORAGE = """module cell_model_dff (q, clk, d);
+	output reg q;
+	input clk, d;
+
+	always @(posedge clk)
+		q <= d;
+endmodule
+
+module cell_model_dff_sr (q, clk, d, s, r);
+	output reg q;
+	input clk, d, s, r;
+
+	always @(posedge clk or posedge s or posedge r)
+		if (r)
+			q <= 1'b0;
+		else if (s)
+			q <= 1'b1;
+		else
+			q <= d;
+endmodule
+
+module cell_model_latch (q, enable, d);
+	output reg q;
+	input enable, d;
+
+	always_latch
+		if (enable)
+			q = d;
+endmodule"""
+
+# Kit UDP to storage model, by the UDP's ports in order (None: not connected)
+CYCLE_UDPS = {
+    "altos_dff": ("cell_model_dff", ("q", None, "clk", "d", None)),
+    "altos_dff_sr_0": ("cell_model_dff_sr", ("q", None, "clk", "d", "s", "r", None)),
+    "altos_latch": ("cell_model_latch", ("q", None, "enable", "d")),
+}
+CYCLE_CHECKERS = ("altos_dff_err", "altos_dff_sr_err")
 
 
 def kit_files():
@@ -27,7 +68,29 @@ def kit_files():
     return files
 
 
-def adapt(body):
+# Replace each UDP instance by its storage model, and tie off the timing-violation flags
+def cycle_storage(name, body):
+    count = 0
+
+    def replace(match):
+        nonlocal count
+        indent, udp, arguments = match.groups()
+        nets = [net.strip() for net in arguments.split(",")]
+        if udp in CYCLE_CHECKERS:
+            return f"{indent}assign {nets[0]} = 1'b0;"
+        if udp not in CYCLE_UDPS:
+            raise SystemExit(f"cell models: {name} uses {udp}, which has no storage model")
+        model, ports = CYCLE_UDPS[udp]
+        if len(nets) != len(ports):
+            raise SystemExit(f"cell models: {name} connects {len(nets)} pins of {udp}")
+        pins = ", ".join(f".{port}({net})" for port, net in zip(ports, nets) if port)
+        count += 1
+        return f"{indent}{model} storage_{count} ({pins});"
+
+    return UDP_INSTANCE.sub(replace, body)
+
+
+def adapt(name, body, cycle=False):
     # Drop timing checks
     body = SPECIFY.sub("", body)
 
@@ -45,6 +108,8 @@ def adapt(body):
         return "\n".join(lines)
 
     body = DELAYED.sub(assign_delayed, body)
+    if cycle:
+        return cycle_storage(name, body)
 
     # Delay flop outputs
     if re.search(r"\baltos_dff", body):
@@ -56,7 +121,7 @@ def adapt(body):
     return body
 
 
-def build(out_path):
+def build(out_path, cycle=False):
     primitives = {}
     modules = {}
     for path in kit_files():
@@ -69,10 +134,10 @@ def build(out_path):
         raise SystemExit(f"cell models: no cell models found under {KIT_MODELS}")
 
     lines = ["// Cell models made at run time from the kit's behavioural models", "`timescale 1ns/1ps", ""]
-    lines += list(primitives.values())
+    lines += [CYCLE_STORAGE] if cycle else list(primitives.values())
     count = 0
     for name, text in modules.items():
-        body = adapt(text)
+        body = adapt(name, text, cycle)
 
         # Give every flavour its own copy of the function
         match = re.match(r"(.*_ASAP7_75t_)R$", name)
@@ -102,10 +167,12 @@ def cell_pins(model_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the kit's cell models in every Vt flavour, for Icarus")
+    parser = argparse.ArgumentParser(description="Write the kit's cell models in every Vt flavour")
     parser.add_argument("out", help="Verilog file to write")
+    parser.add_argument("--cycle", action="store_true",
+                        help="without delays or UDP tables, for two-state simulation in Verilator")
     args = parser.parse_args()
-    count = build(args.out)
+    count = build(args.out, args.cycle)
     print(f"cell models: {count} cells written to {args.out}")
 
 

@@ -2,13 +2,16 @@
 # Scan shift simulation
 
 import argparse
+import hashlib
 import os
 import pathlib
 import re
+import shutil
 import subprocess
 import sys
 import time
 import traceback
+from collections import defaultdict
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import cell_models  # noqa: E402
@@ -21,6 +24,8 @@ TILE = "rast_tile"
 LEVELS = {"rast_tile": {"chains": 4}, "rast_top": {"chains": 16}}
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+THREADS = 4
+FAULTS = ("si-reconnect", "scan-enable-low")
 
 
 class Failure(Exception):
@@ -60,20 +65,25 @@ def newest_database(block, report=say):
     return chosen
 
 
-# The flow's 6_final.v, else a netlist written from the newest database
-def block_netlist(block, work):
-    database = newest_database(block)
+# The netlist written beside a database, else one written from it (default: the newest database)
+def block_netlist(block, work, database=None):
     if database is None:
-        raise Failure(f"{block}: no placed database in build/{block} (3_place.odb or later)")
-    final = ROOT / "build" / block / "6_final.v"
-    if database.name == "6_final.odb" and final.exists() and final.stat().st_mtime >= database.stat().st_mtime:
-        say(f"{block}: using {shown(final)}")
-        return final
+        database = newest_database(block)
+        if database is None:
+            raise Failure(f"{block}: no placed database in build/{block} (3_place.odb or later)")
+    else:
+        database = pathlib.Path(database)
+        if not database.is_file():
+            raise Failure(f"{block}: no database {database}")
+    beside = database.with_suffix(".v")
+    if beside.exists() and beside.stat().st_mtime >= database.stat().st_mtime:
+        say(f"{block}: using {shown(beside)}, written with {shown(database)}")
+        return beside
     netlist = work / f"{block}.v"
     script = work / f"{block}_write.tcl"
     script.write_text(f"read_db {database}\nwrite_verilog {netlist}\n")
     say(f"{block}: writing the netlist of {shown(database)}")
-    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", str(script)],
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(THREADS), str(script)],
                             capture_output=True, text=True)
     if result.returncode != 0 or not netlist.exists():
         raise Failure(f"{block}: write_verilog failed\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
@@ -293,6 +303,9 @@ class Connectivity:
                 self.alias[target] = source
         self.driver = {}
         self.pins = {}
+        self.outputs = {}
+        self.loads = defaultdict(list)
+        self.ports = defaultdict(list)
         for cell, name, connections, line in module.instances:
             if cell in pins:
                 directions = pins[cell]
@@ -304,6 +317,7 @@ class Connectivity:
             else:
                 raise Failure(f"{module.name}: cell {cell} of {name} has no model")
             connected = {}
+            outputs = {}
             for pin, expression in connections.items():
                 if pin not in directions:
                     raise Failure(f"{module.name}:{line}: {cell} has no pin {pin}")
@@ -319,11 +333,18 @@ class Connectivity:
                     connected[pin_bit] = net
                     if directions[pin] == "output":
                         self.drive(net, (cell, name, pin_bit))
+                        outputs[pin_bit] = self.net(net)
+                    else:
+                        self.loads[self.net(net)].append((cell, name, pin_bit))
             self.pins[name] = (cell, connected)
+            self.outputs[name] = outputs
         for port in module.ports:
             if module.direction.get(port) == "input":
                 for net in port_bits(module, port):
                     self.drive(net, ("port", None, net))
+            elif module.direction.get(port) == "output":
+                for net in port_bits(module, port):
+                    self.ports[self.net(net)].append(net)
 
     def drive(self, net, driver):
         net = self.net(net)
@@ -341,65 +362,92 @@ class Connectivity:
 
 # Chain tracing
 
-# Trace each scan_out bit back to its scan_in through flops, buffers, inverters and tile chains
+# Scan loads behind a net, through buffers and inverters: flop SI pins, tile scan inputs and scan output ports
+def scan_loads(connectivity, net, scan_cells):
+    found = []
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        net, parity = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for port in connectivity.ports.get(net, []):
+            if port.startswith("scan_out["):
+                found.append(("port", None, port, parity))
+        for cell, name, pin in connectivity.loads.get(net, []):
+            if cell in scan_cells and pin == "SI":
+                found.append(("flop", name, pin, parity))
+            elif cell == TILE and pin.startswith("scan_in["):
+                found.append(("tile", name, pin, parity))
+            elif BUFFER.match(cell) or INVERTER.match(cell):
+                outputs = list(connectivity.outputs[name].values())
+                if len(outputs) != 1:
+                    raise Failure(f"{name} ({cell}) has {len(outputs)} outputs")
+                pending.append((outputs[0], parity ^ bool(INVERTER.match(cell))))
+    return found
+
+
+def load_name(load):
+    kind, name, pin, _ = load
+    return pin if kind == "port" else f"{name}/{pin}"
+
+
+# Follow each scan_in bit forward through flops, buffers, inverters and tile chains to a scan_out bit
 def trace_chains(module, connectivity, chains, tile_chains, scan_cells):
     results = []
     errors = []
-    on_chain = set()
+    owner = {}
     for chain in range(chains):
         segments = []
         parity = 0
-        net = connectivity.net(f"scan_out[{chain}]")
-        visited = set()
-        last = f"scan_out[{chain}]"
+        last = f"scan_in[{chain}]"
+        sources = [(connectivity.net(last), 0)]
         try:
             while True:
-                if net in visited:
-                    raise Failure(f"loop at net {net}")
-                visited.add(net)
-                if net.startswith("1'b"):
-                    raise Failure(f"tied to the constant {net}")
-                driver = connectivity.driver.get(net)
-                if driver is None:
-                    raise Failure(f"net {net} has no driver")
-                cell, name, pin = driver
-                if cell == "port":
-                    if pin != f"scan_in[{chain}]":
-                        raise Failure(f"starts at port {pin}")
+                loads = []
+                for net, inversion in sources:
+                    loads += [(kind, name, pin, path ^ inversion)
+                              for kind, name, pin, path in scan_loads(connectivity, net, scan_cells)]
+                if not loads:
+                    raise Failure("reaches no scan flop, tile scan input or scan output")
+                if len(loads) > 1:
+                    names = ", ".join(load_name(load) for load in loads[:4])
+                    raise Failure(f"forks to {len(loads)} scan loads ({names})")
+                kind, name, pin, inversion = loads[0]
+                parity ^= inversion
+                if kind == "port":
+                    if pin != f"scan_out[{chain}]":
+                        raise Failure(f"ends at {pin}")
                     break
-                connected = connectivity.pins[name][1]
-                last = name
-                if cell in scan_cells:
-                    if pin not in ("Q", "QN"):
-                        raise Failure(f"{name} ({cell}) drives the chain from pin {pin}")
-                    parity ^= pin == "QN"
-                    on_chain.add(name)
+                key = name if kind == "flop" else f"{name}/{pin}"
+                if key in owner:
+                    raise Failure(f"reaches {key}, which is already on chain {owner[key]}")
+                owner[key] = chain
+                last = key
+                if kind == "flop":
                     if segments and segments[-1][0] == "flops":
                         segments[-1][1] += 1
                     else:
                         segments.append(["flops", 1])
-                    net = connectivity.net(connected.get("SI", "(open)"))
-                elif cell == TILE and tile_chains is not None:
-                    index = int(re.match(r"scan_out\[(\d+)\]", pin).group(1))
-                    length, tile_parity = tile_chains[index]
-                    parity ^= tile_parity
-                    segments.append([f"{name} chain {index}", length])
-                    net = connectivity.net(connected.get(f"scan_in[{index}]", "(open)"))
-                elif BUFFER.match(cell) or INVERTER.match(cell):
-                    parity ^= bool(INVERTER.match(cell))
-                    inputs = [net for pin_name, net in connected.items() if pin_name != pin]
-                    if len(inputs) != 1:
-                        raise Failure(f"{name} ({cell}) has {len(inputs)} inputs")
-                    net = connectivity.net(inputs[0])
+                    sources = [(net, int(out == "QN")) for out, net in connectivity.outputs[name].items()]
                 else:
-                    raise Failure(f"runs through {name} ({cell}), which is not a scan flop, buffer or inverter")
-            segments.reverse()
+                    index = int(re.match(r"scan_in\[(\d+)\]", pin).group(1))
+                    if tile_chains is None:
+                        raise Failure(f"reaches {key} with no tile chains traced")
+                    length, tile_parity = tile_chains[index]
+                    segments.append([f"{name} chain {index}", length])
+                    tile_output = connectivity.pins[name][1].get(f"scan_out[{index}]")
+                    if tile_output is None:
+                        raise Failure(f"{name}/scan_out[{index}] is not connected")
+                    sources = [(connectivity.net(tile_output), tile_parity)]
             length = sum(count for _, count in segments)
             results.append({"chain": chain, "length": length, "parity": parity, "segments": segments})
         except Failure as error:
-            reason = f"{error}, at the scan input of {last}"
+            reason = f"{error}, after {last}"
             errors.append(f"chain {chain}: {reason}")
-            results.append({"chain": chain, "length": None, "parity": None, "segments": segments[::-1], "reason": reason})
+            results.append({"chain": chain, "length": None, "parity": None, "segments": segments, "reason": reason})
+    on_chain = {name for name in owner if "/" not in name}
     return results, errors, on_chain
 
 
@@ -413,27 +461,133 @@ def describe(result):
     return f"{result['length']} flops, output {parity}: " + " + ".join(parts)
 
 
+# Fault injection
+
+# Character span of the statement that begins on a line
+def statement_span(text, line):
+    start = 0
+    for _ in range(line - 1):
+        start = text.index("\n", start) + 1
+    return start, text.index(";", start)
+
+
+# Write a copy of the netlist with one flop of chain 0 broken, to see the check fail
+def inject_fault(fault, block, netlist, tile_netlist, work, pins):
+    modules = {}
+    for path in [tile_netlist, netlist] if tile_netlist else [netlist]:
+        modules.update(read_netlist(path))
+    module = modules[block]
+    connectivity = Connectivity(module, pins, modules)
+    scan_cells = {cell for cell, directions in pins.items() if "SI" in directions and "SE" in directions}
+    lines = {name: line for _, name, _, line in module.instances}
+
+    # Walk chain 0 through the level's own flops up to its first tile or its end
+    order = []
+    net = connectivity.net("scan_in[0]")
+    while True:
+        loads = scan_loads(connectivity, net, scan_cells)
+        if len(loads) != 1 or loads[0][0] != "flop" or loads[0][1] in order:
+            break
+        order.append(loads[0][1])
+        net = next(iter(connectivity.outputs[loads[0][1]].values()))
+    if len(order) < 3:
+        raise Failure(f"fault {fault}: chain 0 of {block} starts with {len(order)} flops of its own, too few to break")
+    victim = order[len(order) // 2]
+    before = order[len(order) // 2 - 1]
+
+    # Rewrite one pin of the chosen flop
+    text = pathlib.Path(netlist).read_text()
+    start, end = statement_span(text, lines[victim])
+    if fault == "si-reconnect":
+        before_start, before_end = statement_span(text, lines[before])
+        source = re.search(r"\.SI\s*\([^()]*\)", text[before_start:before_end])
+        if source is None:
+            raise Failure(f"fault {fault}: no SI connection of {before} in {netlist}")
+        changed, count = re.subn(r"\.SI\s*\([^()]*\)", lambda _: source.group(0), text[start:end])
+        note = f"SI of {victim} is reconnected to the SI net of {before}, so the chain forks there"
+    else:
+        changed, count = re.subn(r"\.SE\s*\([^()]*\)", ".SE(1'b0)", text[start:end])
+        note = f"SE of {victim} is tied low, so it captures D during the shift"
+    if count != 1:
+        raise Failure(f"fault {fault}: no single pin to change on {victim} in {netlist}")
+    faulty = work / f"{block}_{fault}.v"
+    faulty.write_text(text[:start] + changed + text[end:])
+    say(f"{block}: fault {fault} in {shown(faulty)}: {note}")
+    return faulty
+
+
 # Simulation
 
-def simulate(block, chains, netlists, models, work, longest):
-    flush = longest + 8
-    random_cycles = longest + 64
-    binary = work / f"{block}_shift.vvp"
+def build_verilator(block, tag, chains, netlists, models, work):
+    obj = work / f"obj_{tag}"
+    binary = obj / "Vscan_shift_tb"
+    sources = [TESTBENCH] + [pathlib.Path(n) for n in netlists] + [models]
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "scan_shift_tb", f"+define+DUT={block}", f"-GCHAINS={chains}",
+               "--threads", "1", "--build-jobs", str(THREADS), "--verilate-jobs", str(THREADS),
+               "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2", "--Mdir", str(obj)]
+
+    # Verilate the tile once, as a hierarchical block, for the die. Flattened, the eight tiles keep Verilator's
+    # own passes busy for about 17 minutes, where the whole build takes about 3 minutes this way.
+    if block != TILE:
+        config = work / "tile_block.vlt"
+        config.write_text(f'`verilator_config\nhier_block -module "{TILE}"\n')
+        command.append("--hierarchical")
+        sources.insert(0, config)
+    command += [str(source) for source in sources]
+
+    # Build again only when a source or the command changed
+    digest = hashlib.sha256(" ".join(command).encode())
+    for source in sources:
+        digest.update(source.read_bytes())
+    stamp = obj / "sources.sha256"
+    if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
+        say(f"{block}: Verilator build in {shown(obj)} is up to date")
+        return binary
+    if obj.exists():
+        shutil.rmtree(obj)
+    say(f"{block}: building with Verilator ({' '.join(pathlib.Path(n).name for n in netlists)})")
+    start = time.time()
+    log = work / f"{tag}_build.log"
+    with open(log, "w") as output:
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not binary.exists():
+        raise Failure(f"{block}: Verilator build failed, see {shown(log)}")
+    stamp.write_text(digest.hexdigest())
+    say(f"{block}: built in {time.time() - start:.0f} s")
+    return binary
+
+
+def build_icarus(block, tag, chains, netlists, models, work):
+    binary = work / f"{tag}_shift.vvp"
     command = ["iverilog", "-g2012", "-o", str(binary), "-s", "scan_shift_tb", f"-DDUT={block}",
                f"-Pscan_shift_tb.CHAINS={chains}", str(TESTBENCH)] + [str(n) for n in netlists] + [str(models)]
     say(f"{block}: compiling with Icarus ({' '.join(pathlib.Path(n).name for n in netlists)})")
     start = time.time()
     result = subprocess.run(command, capture_output=True, text=True)
-    (work / f"{block}_compile.log").write_text(result.stdout + result.stderr)
+    (work / f"{tag}_compile.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
         raise Failure(f"{block}: Icarus compile failed\n{(result.stdout + result.stderr)[-2000:]}")
-    say(f"{block}: compiled in {time.time() - start:.0f} s, shifting {2 * flush + random_cycles + flush} cycles")
-    log = work / f"{block}_shift.log"
+    say(f"{block}: compiled in {time.time() - start:.0f} s")
+    return binary
+
+
+def simulate(block, tag, chains, netlists, models, work, longest, simulator):
+    flush = longest + 8
+    random_cycles = longest + 64
+    if simulator == "verilator":
+        binary = build_verilator(block, tag, chains, netlists, models, work)
+        command = [str(binary), "+verilator+quiet", "+verilator+seed+1", "+verilator+rand+reset+2"]
+    else:
+        binary = build_icarus(block, tag, chains, netlists, models, work)
+        command = ["vvp", "-n", str(binary)]
+    say(f"{block}: shifting {3 * flush + random_cycles} cycles")
+    log = work / f"{tag}_shift.log"
     start = time.time()
     with open(log, "w") as output:
-        result = subprocess.run(["vvp", "-n", str(binary), f"+flush={flush}", f"+random={random_cycles}"],
+        result = subprocess.run(command + [f"+flush={flush}", f"+random={random_cycles}"],
                                 stdout=output, stderr=subprocess.STDOUT, text=True)
-    say(f"{block}: simulated in {time.time() - start:.0f} s ({shown(log)})")
+    say(f"{block}: simulated in {time.time() - start:.1f} s ({shown(log)})")
     if result.returncode != 0:
         raise Failure(f"{block}: simulation failed, see {log}")
     return read_shift_log(log, chains)
@@ -450,6 +604,8 @@ def read_shift_log(log, chains):
             outputs.append(fields[3][::-1])
         elif line.startswith("scan_tb: "):
             done |= line == "scan_tb: done"
+        elif re.fullmatch(r"- \S+:\d+: Verilog \$finish", line):
+            continue
         else:
             raise Failure(f"{log}:{number}: unparsed line: {line[:100]}")
     if not done or not inputs:
@@ -457,7 +613,7 @@ def read_shift_log(log, chains):
     return inputs, outputs
 
 
-# Measure length and inversion at the step from the 0 flush to the 1 flush
+# Measure length and inversion at the step from the 0 flush to the 1 flush, then compare every later bit
 def measure(chain, inputs, outputs):
     stream_in = [cycle[chain] for cycle in inputs]
     stream_out = [cycle[chain] for cycle in outputs]
@@ -471,16 +627,19 @@ def measure(chain, inputs, outputs):
     if length is None:
         raise Failure(f"output stays {settled}, so the chain does not shift")
     parity = int(settled)
+    compared = 0
+    differing = []
     for t in range(length, len(stream_out)):
         expected = str(int(stream_in[t - length]) ^ parity)
+        compared += 1
         if stream_out[t] != expected:
-            raise Failure(f"cycle {t}: output {stream_out[t]} where {expected} was shifted in {length} cycles before")
-    return length, parity
+            differing.append(t)
+    return {"length": length, "parity": parity, "compared": compared, "differing": differing}
 
 
 # Level check
 
-def check_level(block, netlists, tile_netlist, work, models, pins):
+def check_level(block, tag, netlists, tile_netlist, work, models, pins, simulator):
     chains = LEVELS[block]["chains"]
     failures = []
 
@@ -512,7 +671,7 @@ def check_level(block, netlists, tile_netlist, work, models, pins):
     results, errors, on_chain = trace_chains(module, connectivity, chains, tile_chains, scan_cells)
     failures += errors
     for result in results:
-        say(f"{block} chain {result['chain']}: {describe(result)}")
+        say(f"{block} chain {result['chain']}: traced {describe(result)}")
 
     # Every flop of the level is on a chain
     flops = [(cell, name) for cell, name, _, _ in module.instances if cell in flop_cells]
@@ -541,28 +700,37 @@ def check_level(block, netlists, tile_netlist, work, models, pins):
 
     # Simulate the shift
     known = [r["length"] for r in results if r["length"] is not None]
-    longest = max(known) if known else 0
-    if not known:
-        longest = max(len(on_chain), 64)
-    inputs, outputs = simulate(block, chains, netlists + ([tile_netlist] if tile_netlist else []), models, work, longest)
+    longest = max(known) if known else max(len(on_chain), 64)
+    inputs, outputs = simulate(block, tag, chains, netlists + ([tile_netlist] if tile_netlist else []), models, work,
+                               longest, simulator)
+    say(f"{block}: {len(inputs)} cycles shifted through {chains} chains")
+
+    # Compare each chain's output with its input, delayed by the measured length
     measured = {}
     for result in results:
         chain = result["chain"]
         try:
-            length, parity = measure(chain, inputs, outputs)
+            shift = measure(chain, inputs, outputs)
         except Failure as error:
             failures.append(f"chain {chain} in simulation: {error}")
-            say(f"{block} chain {chain}: does not shift")
+            say(f"{block} chain {chain}: FAIL, does not shift ({error})")
             continue
-        measured[chain] = length
-        inverted = "inverted" if parity else "true"
-        state = "as traced"
+        length = shift["length"]
+        inverted = "inverted" if shift["parity"] else "true"
+        faults = []
         if result["length"] is None:
-            state = "not traced"
-        elif (length, parity) != (result["length"], result["parity"]):
-            state = "traced differently"
-            failures.append(f"chain {chain} shifts in {length} cycles ({inverted}), traced as {describe(result)}")
-        say(f"{block} chain {chain}: shifts in {length} cycles, output {inverted}, {state}")
+            faults.append("not traced")
+        elif (length, shift["parity"]) != (result["length"], result["parity"]):
+            faults.append(f"traced as {result['length']} flops, output {'inverted' if result['parity'] else 'true'}")
+        if shift["differing"]:
+            faults.append(f"{len(shift['differing'])} of {shift['compared']} bits differ, first at cycle {shift['differing'][0]}")
+        counts = f"{length} flops, output {inverted}, {shift['compared']} bits compared"
+        if faults:
+            failures.append(f"chain {chain} shifts in {length} cycles ({inverted}): " + "; ".join(faults))
+            say(f"{block} chain {chain}: FAIL, {counts}, " + "; ".join(faults))
+        else:
+            measured[chain] = length
+            say(f"{block} chain {chain}: pass, {counts}, none differ, as traced")
 
     # Balance
     if len(measured) == chains:
@@ -582,37 +750,52 @@ def check_level(block, netlists, tile_netlist, work, models, pins):
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a block's netlist")
     parser.add_argument("--block", default=TILE, choices=sorted(LEVELS))
-    parser.add_argument("--netlist", help="gate netlist of the block (default: from its newest database)")
-    parser.add_argument("--tile-netlist", help="gate netlist of rast_tile for the die (default: from its newest database)")
+    parser.add_argument("--database", help="database of the block (default: its newest stage in build/)")
+    parser.add_argument("--tile-database", help="database of rast_tile for the die (default: its newest stage in build/)")
+    parser.add_argument("--netlist", help="gate netlist of the block, in place of a database")
+    parser.add_argument("--tile-netlist", help="gate netlist of rast_tile for the die, in place of a database")
+    parser.add_argument("--simulator", default="verilator", choices=["verilator", "icarus"],
+                        help="verilator (two-state, fast) or icarus (four-state, hours on the die)")
+    parser.add_argument("--fault", choices=FAULTS,
+                        help="break one flop of chain 0 in a copy of the block's netlist; the check must then fail")
     parser.add_argument("--work", default=str(ROOT / "build/checks/scan"), help="folder for generated files")
     args = parser.parse_args()
     work = pathlib.Path(args.work) / args.block
     work.mkdir(parents=True, exist_ok=True)
+    started = time.time()
 
     try:
         # Cell models
-        models = work.parent / "asap7_cells.v"
-        count = cell_models.build(models)
+        cycle = args.simulator == "verilator"
+        models = work.parent / ("asap7_cells_cycle.v" if cycle else "asap7_cells.v")
+        count = cell_models.build(models, cycle)
         say(f"{count} cell models in {shown(models)}")
         pins = cell_models.cell_pins(models)
 
         # Netlists
+        if args.netlist and args.database:
+            raise Failure("give either --netlist or --database")
         if args.netlist:
             netlist = pathlib.Path(args.netlist)
             if not netlist.exists():
                 raise Failure(f"no netlist {netlist}")
         else:
-            netlist = block_netlist(args.block, work)
+            netlist = block_netlist(args.block, work, args.database)
         tile_netlist = None
         if args.block != TILE:
+            if args.tile_netlist and args.tile_database:
+                raise Failure("give either --tile-netlist or --tile-database")
             if args.tile_netlist:
                 tile_netlist = pathlib.Path(args.tile_netlist)
                 if not tile_netlist.exists():
                     raise Failure(f"no netlist {tile_netlist}")
             else:
-                tile_netlist = block_netlist(TILE, work)
+                tile_netlist = block_netlist(TILE, work, args.tile_database)
+        if args.fault:
+            netlist = inject_fault(args.fault, args.block, netlist, tile_netlist, work, pins)
 
-        failures, measured = check_level(args.block, [netlist], tile_netlist, work, models, pins)
+        tag = f"{args.block}_{args.fault}" if args.fault else args.block
+        failures, measured = check_level(args.block, tag, [netlist], tile_netlist, work, models, pins, args.simulator)
     except Failure as error:
         failures = [str(error)]
         measured = {}
@@ -621,13 +804,15 @@ def main():
         failures = ["the check stopped on an error"]
         measured = {}
 
+    elapsed = time.time() - started
     if failures:
         for failure in failures:
             print(f"scan: {args.block}: {failure}")
-        print(f"scan: FAIL {args.block} ({len(failures)} faults)")
+        print(f"scan: FAIL {args.block} ({len(failures)} faults, {elapsed:.0f} s)")
         return 1
     lengths = sorted(measured.values())
-    print(f"scan: PASS {args.block}: {len(lengths)} chains of {lengths[0]} to {lengths[-1]} flops shift as traced")
+    print(f"scan: PASS {args.block}: {len(lengths)} chains of {lengths[0]} to {lengths[-1]} flops "
+          f"({sum(lengths)} in all) shift as traced ({elapsed:.0f} s)")
     return 0
 
 
