@@ -5,8 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold the test pins in shift
-set_case_analysis 1 [get_ports scan_en]
+# Hold test mode in shift
+# test_mode stays high through shift and capture, so it is held at 1. scan_en is left live, so that
+# its change between shift and capture is timed at the shift clock, on every scan flop's SE pin.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
