@@ -5,7 +5,10 @@ Homburg-RAST design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone. Each row is a fault shown with a failing case, and the plan and
 the specification carry each fix. Rows R8 to R10 come from a second reading
-of the plan. The results of the covering tests and runs are recorded in
+of the plan. Rows R12 to R14 come from a review of the change to the die's
+reset distribution and scan inputs after RTL freeze, which worked the
+latency table, a one-cycle reset pulse in mid-traffic, an access in the
+first cycle after reset and the reset depth of every unit cycle by cycle. The results of the covering tests and runs are recorded in
 runs/.
 
 .. list-table::
@@ -144,3 +147,39 @@ runs/.
        stay as planned.
      - Die run 08: pin access finds 1,548 planar access points on the tile
        pins and none is missing, and the die routes in detail.
+   * - R12
+     - One register drives the ``rst_n`` port of all eight tiles. The east
+       tiles' pins lie about 400 um from it, and the tile needs about 347 ps
+       behind its pin at SS, because ``rst_n`` resets every unit. With
+       repeaters and sharp edges the die misses setup into ``u_tile3`` by
+       148.2 ps after its clock tree (die run 12, first pass).
+     - high
+     - Each tile column gets its own copy of the last reset register, loaded
+       from the middle register beside the top's own copy and placed beside
+       the column's two notches. Every unit and tile still sees the pin
+       through three registers, so a one-cycle pulse clears every queue at
+       the same edge.
+     - The testbench's runs on the changed RTL, reset with a one-cycle pulse
+       in mid-traffic and an access in the first cycle after reset, and the
+       workload at 32 pixels a cycle with a close latency of 18 cycles. Flat
+       timing of die run 12.
+   * - R13
+     - The top's own last reset register still drives units up to the east
+       edge, against the plan's rule that no wire crosses more than half the
+       die in a cycle.
+     - medium
+     - None. A top register needs only its own setup time behind the reset,
+       not a tile's 347 ps, so the path fits in a cycle with repeaters.
+     - The die's sign-off timing in ``func`` at SS.
+   * - R14
+     - A scan input register beside the tile takes its core-mode D input
+       from the west pin, whose budget leaves 409 ps, across up to 400 um.
+       The first stitch of die run 12 met that path by 1.4 ps after the
+       clock tree.
+     - medium
+     - Each die chain's input is registered twice, in ``scan_in_sample``
+       near the pin and in ``scan_in_q`` beside the tile, with no timing
+       exception. The die's synthesis reads the tile as a black box, so the
+       registers keep their load and stay in the netlist.
+     - The die's sign-off timing in ``func`` at SS, and the scan shift
+       check of the die's final netlist.

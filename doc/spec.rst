@@ -507,9 +507,13 @@ Die reset
 The die has one clock domain and one reset, and you cannot reset a tile
 alone inside the die. ``rst_n`` cannot reach the ports and all eight tiles
 in one cycle. The pin therefore passes through three registers, one at the
-west edge, one at the middle of the die and one that drives every unit of
-the top and the ``rst_n`` port of every tile. This internal reset is low in
-all of them at the same edges.
+west edge, one at the middle of the die and a last one. The last register
+drives every unit of the top, and each tile column (``u_tile<c>`` and
+``u_tile<c+4>``) has its own copy of it, placed beside the column's two
+notches, which drives the two tiles' ``rst_n`` ports. One register cannot
+reach the east tiles in a cycle at SS. All copies load the same middle
+register at every edge, so this internal reset is low in every unit and tile
+at the same edges.
 
 The figure link keeps the pin in its transfer rule, and the die input
 register captures nothing at an edge at which the pin is low. The pixel link
@@ -622,8 +626,10 @@ the table of stages is kept current.
 Clocks and modes
 ================
 
-Both levels have two timing modes. ``scan_en`` and ``test_mode`` are held at
-the values below by case analysis.
+Both levels have two timing modes. In ``func`` both test pins are held low by
+case analysis. In ``shift`` only ``test_mode`` is held high, and ``scan_en`` is
+timed as a live input, so that its change between shift and capture is checked
+at the shift clock on every scan flop's SE pin.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +644,7 @@ the values below by case analysis.
      - 0
    * - ``shift``
      - 10 ns (100 MHz)
-     - 1
+     - live
      - 1
 
 Setup is timed at SS (0.63 V, 100 C), and hold at SS and at FF. The setup
@@ -742,12 +748,18 @@ location in the flow. In the RTL, the tile's ``scan_out`` is tied low and its
      - within 1% of each other
 
 Die chain c (0 to 15) belongs to tile t = c / 2, rounded down. It runs from
-``scan_in[c]`` through a segment of top flops, then through chain 2(c mod 2)
-and chain 2(c mod 2) + 1 of ``u_tile<t>``, then through four top flops beside
-the east edge, to ``scan_out[c]``. The short tail puts a register next to each
-``scan_out`` pin, so the pin needs no timing exception in ``func``. Shift runs at
-100 MHz with ``scan_en`` and ``test_mode`` high. Capture uses ``scan_en`` low
-and ``test_mode`` high.
+``scan_in[c]`` through a segment of top flops, then through the scan input
+register ``scan_in_q[c]``, then through chain 2(c mod 2) and chain
+2(c mod 2) + 1 of ``u_tile<t>``, then through four top flops beside the east
+edge, to ``scan_out[c]``. The RTL registers each die chain's input twice, in
+``scan_in_sample`` near the west pin and in ``scan_in_q`` near the tile, and
+feeds the tile's first chain from ``scan_in_q``. The tile's scan inputs
+therefore have the same driver in the RTL and in the stitched netlist, and
+the flow only makes ``scan_in_q[c]`` the last flop of the top's segment. The segment
+starts with four flops beside the west edge and the tail ends with four beside
+the east edge, so every scan pin has a register next to it and needs no timing
+exception in ``func``. Shift runs at 100 MHz with ``scan_en`` and ``test_mode``
+high. Capture uses ``scan_en`` low and ``test_mode`` high.
 
 
 Floorplan

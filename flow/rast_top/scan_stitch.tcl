@@ -1,10 +1,11 @@
 # Die scan chain stitching
 
-# Die chain c runs from scan_in[c] through a segment of top flops into its tile's
-# scan_in[2(c%2)], through the two tile chains that the RTL joins, and then through a tail of
-# top flops at the east edge to scan_out[c]. The segment starts with a lead of flops at the west
-# edge, so that every scan port has a register beside it and keeps its port budget in the core
-# mode with no exception. SDFHx1 has only QN, so every stage inverts.
+# Die chain c runs from scan_in[c] through a segment of top flops into the last of the two
+# registers that the RTL puts ahead of its tile's scan_in[2(c%2)], through the two tile chains that
+# the RTL joins, and then through a tail of top flops at the east edge to scan_out[c]. The segment
+# starts with a lead of flops at the west edge, so that every scan port has a register beside it
+# and keeps its port budget in the core mode with no exception. The tile inputs keep their RTL
+# drivers. SDFHx1 has only QN, so every stage inverts.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -62,6 +63,24 @@ proc tile_pin_behind {net} {
   }
 }
 
+# Register behind a net, through buffers and inverters only
+proc flop_behind {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # Net on an instance's QN, made if the pin has none
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
@@ -95,10 +114,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set entry [$tile findITerm "scan_in\[[expr {2 * ($chain % 2)}]\]"]
   set feed [$entry getNet]
-  if {$feed eq "NULL" || [port_behind $feed] ne "scan_in\[$chain\]"} {
-    error "scan stitch: [$tile getName] scan input of chain $chain is not driven by its port"
+  set register [expr {$feed eq "NULL" ? "" : [flop_behind $feed]}]
+  set sample [expr {$register eq "" ? "" : [flop_behind [[$register findITerm D] getNet]]}]
+  if {$sample eq "" || [port_behind [[$sample findITerm D] getNet]] ne "scan_in\[$chain\]"} {
+    error "scan stitch: [$tile getName] scan input of chain $chain is not fed by two registers from its port"
   }
-  lappend heads [list $chain [lindex [$tile getLocation] 0] $entry $feed [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]]
+  lappend heads [list $chain [lindex [$tile getLocation] 0] $register $feed [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]]
 
   set port [$block findBTerm "scan_out\[$chain\]"]
   set exit [tile_pin_behind [$port getNet]]
@@ -106,6 +127,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     error "scan stitch: scan_out\[$chain\] is not driven by its tile chain"
   }
   lappend tails [list $chain [lindex [$port getBPins] 0] $exit $port]
+}
+
+# Leave the scan input registers out of the shared flops, since each ends its own chain's segment
+set registers [lmap head $heads {lindex $head 2}]
+set shared {}
+foreach flop $flops {
+  if {[lindex $flop 0] ni $registers} {
+    lappend shared $flop
+  }
+}
+set flops $shared
+if {[llength $flops] != $count - $chains} {
+  error "scan stitch: the scan input registers are not all among the top's scan flops"
 }
 
 # Take the tail flops, the easternmost ones, and the lead flops, the westernmost ones, and cut
@@ -158,7 +192,7 @@ foreach chain [concat [lsearch -all -inline -regexp [lsort -integer [dict keys $
 set heads [lsort -integer -index 1 $heads]
 set start 0
 foreach head $heads {
-  lassign $head chain tile_x entry feed
+  lassign $head chain tile_x register feed
   set length [dict get $length_by_chain $chain]
   set strip [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
@@ -196,22 +230,20 @@ foreach head $heads {
     lappend ordered {*}[lsort -integer -index 1 $banded]
   }
 
-  # Join the port, the lead, the strip and the tile chain. The lead takes the port's own net, and
-  # the buffers that placement put between the port and the tile are removed below.
+  # Join the port, the lead, the strip and the scan input register, which already feeds the tile
+  # chain. The lead takes the port's own net.
   set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set last [join_flops $port_net [concat [dict get $lead_by_chain $chain] [lmap flop $ordered {lindex $flop 0}]]]
-  $entry disconnect
-  $entry connect $last
+  join_flops $port_net [concat [dict get $lead_by_chain $chain] [lmap flop $ordered {lindex $flop 0}] [list $register]]
 
   # Join the tile chain, the tail and the scan output
   lassign [dict get $tail_by_chain $chain] exit port group
   $port disconnect
   set last [join_flops [$exit getNet] [lmap flop $group {lindex $flop 0}]]
   $port connect $last
-  puts "scan stitch: chain $chain of $lead_length lead and $length strip flops, [[$exit getInst] getName], and $tail_length tail flops"
+  puts "scan stitch: chain $chain of $lead_length lead, $length strip and 1 input flops, [[$exit getInst] getName], and $tail_length tail flops"
 }
 
-# Remove buffers left with no load, which joined the scan ports and the tiles
+# Remove buffers and nets left with no load
 set removed 1
 while {$removed} {
   set removed 0

@@ -30,13 +30,15 @@ module rast_top
   logic input_enable;
   logic relay_reset_n;
   logic unit_reset_n;
+  logic [TILE_COLUMNS-1:0] column_reset_n;
 
   reset_control u_reset_control (
     .clk(clk),
     .rst_n(rst_n),
     .input_enable(input_enable),
     .relay_reset_n(relay_reset_n),
-    .unit_reset_n(unit_reset_n)
+    .unit_reset_n(unit_reset_n),
+    .column_reset_n(column_reset_n)
   );
 
   // Figure port
@@ -115,12 +117,24 @@ module rast_top
     .pix_data(pix_data)
   );
 
+  // Scan inputs
+  // Register each die chain's input twice ahead of its tile, once near the west pin and once near
+  // the tile, so that the tile's first chain is fed by the same register in the RTL and in the
+  // stitched netlist, and no hop crosses the die within a core cycle.
+  logic [DIE_CHAINS-1:0] scan_in_sample;
+  logic [DIE_CHAINS-1:0] scan_in_q;
+
+  always_ff @(posedge clk) begin
+    scan_in_sample <= scan_in;
+    scan_in_q <= scan_in_sample;
+  end
+
   // Tiles
   logic [TILES-1:0][TILE_CHAINS-1:0] tile_scan_out;
 
   rast_tile u_tile0 (
     .clk(clk),
-    .rst_n(unit_reset_n),
+    .rst_n(column_reset_n[0]),
     .fig_valid(tile_fig_valid[0]),
     .fig_ready(tile_fig_ready[0]),
     .fig_data(tile_fig_data),
@@ -128,7 +142,7 @@ module rast_top
     .pix_ready(tile_pix_ready[0]),
     .pix_last(tile_pix_last[0]),
     .pix_data(tile_pix_data[0]),
-    .scan_in({tile_scan_out[0][2], scan_in[1], tile_scan_out[0][0], scan_in[0]}),
+    .scan_in({tile_scan_out[0][2], scan_in_q[1], tile_scan_out[0][0], scan_in_q[0]}),
     .scan_out(tile_scan_out[0]),
     .scan_en(scan_en),
     .test_mode(test_mode)
@@ -136,7 +150,7 @@ module rast_top
 
   rast_tile u_tile1 (
     .clk(clk),
-    .rst_n(unit_reset_n),
+    .rst_n(column_reset_n[1]),
     .fig_valid(tile_fig_valid[1]),
     .fig_ready(tile_fig_ready[1]),
     .fig_data(tile_fig_data),
@@ -144,7 +158,7 @@ module rast_top
     .pix_ready(tile_pix_ready[1]),
     .pix_last(tile_pix_last[1]),
     .pix_data(tile_pix_data[1]),
-    .scan_in({tile_scan_out[1][2], scan_in[3], tile_scan_out[1][0], scan_in[2]}),
+    .scan_in({tile_scan_out[1][2], scan_in_q[3], tile_scan_out[1][0], scan_in_q[2]}),
     .scan_out(tile_scan_out[1]),
     .scan_en(scan_en),
     .test_mode(test_mode)
@@ -152,7 +166,7 @@ module rast_top
 
   rast_tile u_tile2 (
     .clk(clk),
-    .rst_n(unit_reset_n),
+    .rst_n(column_reset_n[2]),
     .fig_valid(tile_fig_valid[2]),
     .fig_ready(tile_fig_ready[2]),
     .fig_data(tile_fig_data),
@@ -160,7 +174,7 @@ module rast_top
     .pix_ready(tile_pix_ready[2]),
     .pix_last(tile_pix_last[2]),
     .pix_data(tile_pix_data[2]),
-    .scan_in({tile_scan_out[2][2], scan_in[5], tile_scan_out[2][0], scan_in[4]}),
+    .scan_in({tile_scan_out[2][2], scan_in_q[5], tile_scan_out[2][0], scan_in_q[4]}),
     .scan_out(tile_scan_out[2]),
     .scan_en(scan_en),
     .test_mode(test_mode)
@@ -168,7 +182,7 @@ module rast_top
 
   rast_tile u_tile3 (
     .clk(clk),
-    .rst_n(unit_reset_n),
+    .rst_n(column_reset_n[3]),
     .fig_valid(tile_fig_valid[3]),
     .fig_ready(tile_fig_ready[3]),
     .fig_data(tile_fig_data),
@@ -176,7 +190,7 @@ module rast_top
     .pix_ready(tile_pix_ready[3]),
     .pix_last(tile_pix_last[3]),
     .pix_data(tile_pix_data[3]),
-    .scan_in({tile_scan_out[3][2], scan_in[7], tile_scan_out[3][0], scan_in[6]}),
+    .scan_in({tile_scan_out[3][2], scan_in_q[7], tile_scan_out[3][0], scan_in_q[6]}),
     .scan_out(tile_scan_out[3]),
     .scan_en(scan_en),
     .test_mode(test_mode)
@@ -184,7 +198,7 @@ module rast_top
 
   rast_tile u_tile4 (
     .clk(clk),
-    .rst_n(unit_reset_n),
+    .rst_n(column_reset_n[0]),
     .fig_valid(tile_fig_valid[4]),
     .fig_ready(tile_fig_ready[4]),
     .fig_data(tile_fig_data),
@@ -192,7 +206,7 @@ module rast_top
     .pix_ready(tile_pix_ready[4]),
     .pix_last(tile_pix_last[4]),
     .pix_data(tile_pix_data[4]),
-    .scan_in({tile_scan_out[4][2], scan_in[9], tile_scan_out[4][0], scan_in[8]}),
+    .scan_in({tile_scan_out[4][2], scan_in_q[9], tile_scan_out[4][0], scan_in_q[8]}),
     .scan_out(tile_scan_out[4]),
     .scan_en(scan_en),
     .test_mode(test_mode)
@@ -200,7 +214,7 @@ module rast_top
 
   rast_tile u_tile5 (
     .clk(clk),
-    .rst_n(unit_reset_n),
+    .rst_n(column_reset_n[1]),
     .fig_valid(tile_fig_valid[5]),
     .fig_ready(tile_fig_ready[5]),
     .fig_data(tile_fig_data),
@@ -208,7 +222,7 @@ module rast_top
     .pix_ready(tile_pix_ready[5]),
     .pix_last(tile_pix_last[5]),
     .pix_data(tile_pix_data[5]),
-    .scan_in({tile_scan_out[5][2], scan_in[11], tile_scan_out[5][0], scan_in[10]}),
+    .scan_in({tile_scan_out[5][2], scan_in_q[11], tile_scan_out[5][0], scan_in_q[10]}),
     .scan_out(tile_scan_out[5]),
     .scan_en(scan_en),
     .test_mode(test_mode)
@@ -216,7 +230,7 @@ module rast_top
 
   rast_tile u_tile6 (
     .clk(clk),
-    .rst_n(unit_reset_n),
+    .rst_n(column_reset_n[2]),
     .fig_valid(tile_fig_valid[6]),
     .fig_ready(tile_fig_ready[6]),
     .fig_data(tile_fig_data),
@@ -224,7 +238,7 @@ module rast_top
     .pix_ready(tile_pix_ready[6]),
     .pix_last(tile_pix_last[6]),
     .pix_data(tile_pix_data[6]),
-    .scan_in({tile_scan_out[6][2], scan_in[13], tile_scan_out[6][0], scan_in[12]}),
+    .scan_in({tile_scan_out[6][2], scan_in_q[13], tile_scan_out[6][0], scan_in_q[12]}),
     .scan_out(tile_scan_out[6]),
     .scan_en(scan_en),
     .test_mode(test_mode)
@@ -232,7 +246,7 @@ module rast_top
 
   rast_tile u_tile7 (
     .clk(clk),
-    .rst_n(unit_reset_n),
+    .rst_n(column_reset_n[3]),
     .fig_valid(tile_fig_valid[7]),
     .fig_ready(tile_fig_ready[7]),
     .fig_data(tile_fig_data),
@@ -240,7 +254,7 @@ module rast_top
     .pix_ready(tile_pix_ready[7]),
     .pix_last(tile_pix_last[7]),
     .pix_data(tile_pix_data[7]),
-    .scan_in({tile_scan_out[7][2], scan_in[15], tile_scan_out[7][0], scan_in[14]}),
+    .scan_in({tile_scan_out[7][2], scan_in_q[15], tile_scan_out[7][0], scan_in_q[14]}),
     .scan_out(tile_scan_out[7]),
     .scan_en(scan_en),
     .test_mode(test_mode)
