@@ -16,15 +16,18 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Spine drivers and loads
+# Top cells stay out of the notch, so the top's last repeater drives up to about 50 um of wire into
+# the notch to a data input. That wire is taken as 9 fF on each data input.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 9 [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The top launches and captures every tile port in spine registers a few tens of um away,
-# so each side of the port gets 30% of the period and the tile keeps the rest.
+# Every tile port runs to a register of the top beside the notch, and each side gets 30% of the
+# period. The tile needs the rest behind rst_n, which resets every unit.
 set input_max 273
 set input_min 20
 set output_max 273

@@ -66,7 +66,7 @@ export FAST_LIBS := $(call kit_libs,FF) $(call macro_libs,fast)
 export TIMING_CORNERS ?= slow fast
 export VT_LIST RTL_FILES FLOW_SDC SYNTH_BLACKBOXES DONT_USE_CELLS SYNTH_FLAT SYNTH_KEEP_REGISTERS
 export CLOCK_PERIOD_PS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY
-export SETUP_SLACK_TARGET_PS SETUP_MARGIN_PS HOLD_MARGIN_PS VIEWS_FROM
+export SETUP_SLACK_TARGET_PS SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_DESIGN_ARGS VIEWS_FROM VIEW_INPUT_SLEW_PS
 
 # Run tools, each with its log in build/BLOCK/logs, whose tail is shown on failure
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -85,7 +85,8 @@ endef
 
 # Stage inputs
 KIT_SETTINGS := TECH_LEF CELL_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS TIMING_CORNERS THREADS
-SDC_FILES := $(wildcard constraints/$(BLOCK)_*.sdc)
+# The flow reads its own constraints and the core mode's, which they source
+SDC_FILES := $(FLOW_SDC) $(wildcard constraints/$(BLOCK)_func.sdc)
 SYNTH_INPUTS := $(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl
 SYNTH_SETTINGS := DESIGN_TOP RTL_FILES VT_LIST SLOW_LIBS DONT_USE_CELLS SYNTH_BLACKBOXES SYNTH_FLAT SYNTH_KEEP_REGISTERS CLOCK_PERIOD_PS
 FLOORPLAN_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl floorplan.tcl scan_swap.tcl report.tcl) \
@@ -94,16 +95,16 @@ FLOORPLAN_SETTINGS := $(KIT_SETTINGS) SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_
 GPLACE_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl gplace.tcl scan_stitch.tcl report.tcl) $(wildcard $(FLOW_DIR)/$(BLOCK)/scan_stitch.tcl) $(SDC_FILES) $(MACRO_VIEWS)
 GPLACE_SETTINGS := $(KIT_SETTINGS) SCAN_CHAINS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 PLACE_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl place.tcl report.tcl) $(SDC_FILES) $(MACRO_VIEWS)
-PLACE_SETTINGS := $(KIT_SETTINGS) SETUP_SLACK_TARGET_PS SETUP_MARGIN_PS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_SETTINGS := $(KIT_SETTINGS) SETUP_SLACK_TARGET_PS SETUP_MARGIN_PS MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_DESIGN_ARGS
 CTS_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl cts.tcl report.tcl) $(wildcard $(FLOW_DIR)/$(BLOCK)/clock.tcl) $(SDC_FILES) $(MACRO_VIEWS)
-CTS_SETTINGS := $(KIT_SETTINGS) HOLD_MARGIN_PS SETUP_MARGIN_PS
+CTS_SETTINGS := $(KIT_SETTINGS) HOLD_MARGIN_PS SETUP_MARGIN_PS REPAIR_DESIGN_ARGS
 ROUTE_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl route.tcl report.tcl) $(SDC_FILES) $(MACRO_VIEWS)
-ROUTE_SETTINGS := $(KIT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_PS SETUP_MARGIN_PS
+ROUTE_SETTINGS := $(KIT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_PS SETUP_MARGIN_PS REPAIR_DESIGN_ARGS
 FINISH_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl finish.tcl report.tcl) \
   $(wildcard $(addprefix $(FLOW_DIR)/$(BLOCK)/,gds.tcl gds.py)) $(SDC_FILES) $(MACRO_VIEWS)
 FINISH_SETTINGS := $(KIT_SETTINGS) VT_LIST
 VIEWS_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl views.tcl) $(wildcard $(FLOW_DIR)/$(BLOCK)/abstract.tcl) $(SDC_FILES)
-VIEWS_SETTINGS := $(KIT_SETTINGS) VIEWS_FROM
+VIEWS_SETTINGS := $(KIT_SETTINGS) VIEWS_FROM VIEW_INPUT_SLEW_PS
 
 .PHONY: synth floorplan gplace place cts route finish views eco checks check-floorplan ci-tile ir-estimate run-tcl FORCE
 synth: $(BUILD_DIR)/1_synth.v
@@ -188,7 +189,7 @@ clean-stage-%:
 # Flow checks on the placed block, once for each of its SDC files. Shift leaves registers behind
 # clock gates untimed in OpenSTA, so its endpoints are not judged here.
 checks: $(BUILD_DIR)/3_place.odb
-	@for sdc in $(SDC_FILES); do \
+	@for sdc in $(wildcard constraints/$(BLOCK)_*.sdc); do \
 	  name=$$(basename $$sdc .sdc); endpoints=1; \
 	  case $$sdc in *_shift.sdc) endpoints=0;; esac; \
 	  CHECK_DB=$(BUILD_DIR)/3_place.odb CHECK_SDC=$$sdc CHECK_ENDPOINTS=$$endpoints \

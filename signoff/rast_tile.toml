@@ -16,8 +16,8 @@ sdc = ["constraints/rast_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/rast_tile_shift.sdc"]
 
-# Tile port budgets: the die launches and captures every tile port in spine registers a few tens
-# of um away, so each side of a tile port takes 30% of the period and the tile keeps the rest.
+# Tile port budgets: every tile port runs to a register of the top beside the notch, so each side
+# of a tile port takes 30% of the period and the tile keeps the rest.
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -18,6 +18,9 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+if {$::env(REPAIR_DESIGN_ARGS) ne ""} {
+  repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+}
 detailed_placement
 check_placement -verbose
 global_connect

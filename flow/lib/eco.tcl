@@ -38,7 +38,7 @@ global_route -start_incremental
 if {[info procs eco_block_repairs] ne ""} {
   eco_block_repairs
 }
-repair_design
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 
 # Legalise with the unchanged cells locked, so that only new and resized cells move

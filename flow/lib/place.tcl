@@ -6,7 +6,7 @@ estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports
-repair_design
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 
 # Legalise, and join new cells to the supplies
 detailed_placement
@@ -16,6 +16,12 @@ estimate_parasitics -placement
 # Repair setup with ideal clocks. Repair design leaves the reset and scan enable as chains of
 # buffers, which only this step rebuilds.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+
+# Repair slew again where the block sets margins, because timing repair rebuilds long nets with
+# no regard to the tile inputs' edge limits
+if {$::env(REPAIR_DESIGN_ARGS) ne ""} {
+  repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -12,8 +12,12 @@ global_route -congestion_report_file $build/reports/5_global_route_congestion.rp
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global_route
 
-# Repair what the routed wires broke, then route in detail
+# Repair what the routed wires broke, then route in detail. A block that sets repair margins
+# repairs slew on the routed wires too, since placement's estimate misses long detours.
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS)
+if {$::env(REPAIR_DESIGN_ARGS) ne ""} {
+  repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+}
 detailed_placement
 estimate_parasitics -global_routing
 report_stage_timing 5_2_repaired

@@ -25,8 +25,10 @@ MAX_ROUTING_LAYER = M6
 FLOORPLAN_SETTINGS_BLOCK =
 
 # Placement: the worst setup slack with ideal clocks may be no worse than the target
+# Repair keeps the tool's slew and capacitance limits without margin.
 PLACE_DENSITY = 0.60
 SETUP_SLACK_TARGET_PS = -45
+REPAIR_DESIGN_ARGS =
 
 # Timing repair margins
 SETUP_MARGIN_PS = 10
@@ -36,4 +38,8 @@ HOLD_MARGIN_PS = 10
 IR_POWER_MW = 30
 
 # Views, from the finished database with its extracted parasitics
+# The views take each data input's setup and hold with the constraints' edge, a BUFx4 through 9 fF
+# of notch wire (32 ps at SS). The parent must keep the edge within 40 ps, which moves them by at
+# most 2 ps.
 VIEWS_FROM = 6_final
+VIEW_INPUT_SLEW_PS = 40

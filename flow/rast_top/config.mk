@@ -26,6 +26,11 @@ FLOORPLAN_SETTINGS_BLOCK =
 PLACE_DENSITY = 0.60
 SETUP_SLACK_TARGET_PS = -45
 
+# Repair slew and capacitance 20% inside the limits, because routed spine nets came out up to 8%
+# over the slew limit after a repair without margin. Repeat every wire longer than 160 um, which is
+# past the 151 um below which the tool reports that repeaters add delay.
+REPAIR_DESIGN_ARGS = -slew_margin 20 -cap_margin 20 -max_wire_length 160
+
 # Timing repair margins
 SETUP_MARGIN_PS = 10
 HOLD_MARGIN_PS = 10
