@@ -16,7 +16,7 @@ LEVELS := rast_tile rast_top
 
 # Testbench on the RTL, outside signoff
 bench:
-	bash tb/run_bench.sh
+	env -u RTL_FILES bash tb/run_bench.sh
 
 # Regenerate the testbench's cases from the reference model
 cases:
@@ -117,19 +117,21 @@ check-flat-ir:
 	FLAT_IR_DIE=build/rast_top/6_final.odb FLAT_IR_PEAK=build/streams/peak.txt \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/flat_ir.tcl
 
-# Hand-off views for chip integration, gathered in build/handoff/
+# Hand-off for chip integration in build/handoff/, gathered from the run of record that make signoff built
+# and judged. Nothing is rebuilt here, so that the hand-off holds the files that sign-off judged, and a
+# missing file stops the target.
 HANDOFF := build/handoff
+HANDOFF_TOP := build/rast_top
 handoff:
-	$(MAKE) finish views BLOCK=rast_tile
-	$(MAKE) finish eco BLOCK=rast_top
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp build/rast_tile/views/rast_tile.lef build/rast_tile/views/rast_tile_*.lib $(HANDOFF)/
-	cp build/rast_tile/6_final.gds $(HANDOFF)/rast_tile.gds
-	cp build/rast_tile/6_final.v $(HANDOFF)/rast_tile.v
-	cp build/rast_tile/6_final.spef $(HANDOFF)/rast_tile.spef
-	cp build/rast_top/6_final.gds $(HANDOFF)/rast_top.gds
-	cp build/rast_top/6_final.v $(HANDOFF)/rast_top.v
-	cp build/rast_top/6_final.spef $(HANDOFF)/rast_top.spef
-	cp constraints/rast_tile_func.sdc constraints/rast_tile_shift.sdc constraints/rast_top_func.sdc constraints/rast_top_shift.sdc $(HANDOFF)/
-	cp build/flat_ir/flat_ir_VDD.png build/flat_ir/flat_ir_VSS.png build/streams/peak.txt $(HANDOFF)/
-	@echo "handoff: views in $(HANDOFF)"
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/figures
+	openroad -python -no_splash -threads 4 -exit scripts/handoff_grid.py --level rast_tile \
+	  --database build/rast_tile/6_final.odb --ir build/signoff/rast_tile/ir --out $(HANDOFF)/figures
+	openroad -python -no_splash -threads 4 -exit scripts/handoff_grid.py --level rast_top \
+	  --database $(HANDOFF_TOP)/6_final.odb --ir build/signoff/rast_top/ir --flat build/flat_ir \
+	  --bumps signoff/rast_top_bumps.toml --out $(HANDOFF)/figures
+	for level in $(LEVELS); do \
+	  klayout -zz -r scripts/handoff_grid_png.py -rd shapes=$(HANDOFF)/figures/$${level}_grid_shapes.csv \
+	    -rd out=$(HANDOFF)/figures/$${level}_grid.png || exit 1; done
+	$(PYTHON) scripts/handoff_vt.py --netlist rast_tile=build/rast_tile/6_final.v \
+	  --netlist rast_top=$(HANDOFF_TOP)/6_final.v --out $(HANDOFF)/figures/vt_mix.rst
+	$(PYTHON) scripts/handoff_manifest.py --top $(HANDOFF_TOP) --out $(HANDOFF)
