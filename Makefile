@@ -12,7 +12,7 @@ LEVELS := rast_tile rast_top
 
 .PHONY: ci bench cases check-cases model-test docs-check signoff-function signoff-early-tile signoff-early-top \
   signoff signoff-tile signoff-top check-floorplan-final check-die-final check-flat-timing \
-  check-peak-streams check-flat-ir-tile check-flat-ir handoff
+  check-peak-streams check-flat-ir-tile check-flat-ir flat-timing-views handoff
 
 # Testbench on the RTL, outside signoff
 bench:
@@ -103,6 +103,11 @@ check-die-final:
 # Flat timing of the die with each tile's own netlist and parasitics, from the sign-off runs' outputs
 check-flat-timing:
 	FLAT_TOP=build/signoff/rast_top FLAT_TILE=build/signoff/rast_tile sta -no_init -exit scripts/flat_timing.tcl
+
+# The same paths with the tile's views in place of its netlist, to compare with flat timing
+flat-timing-views:
+	FLAT_TOP=build/signoff/rast_top FLAT_VIEWS=build/rast_tile/views FLAT_OUT=build/flat_timing_views \
+	  sta -no_init -exit scripts/flat_timing.tcl
 
 # Power of each legal peak stream from the finished tile's simulated activity (summary in build/streams/peak.txt)
 check-peak-streams:

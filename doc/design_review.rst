@@ -154,11 +154,13 @@ runs/.
        repeaters and sharp edges the die misses setup into ``u_tile3`` by
        148.2 ps after its clock tree (die run 12, first pass).
      - high
-     - Each tile column gets its own copy of the last reset register, loaded
-       from the middle register beside the top's own copy and placed beside
-       the column's two notches. Every unit and tile still sees the pin
-       through three registers, so a one-cycle pulse clears every queue at
-       the same edge.
+     - Each tile gets its own copy of the last reset register, loaded from
+       the middle register beside the top's own copy and placed in the spine
+       at the mouth of the tile's notch. Every unit and tile still sees the
+       pin through three registers, so a one-cycle pulse clears every queue
+       at the same edge. A copy for each column of two tiles was tried first,
+       and still missed by 3.1 ps at the tree stage, because the two tiles'
+       ``rst_n`` pins lie 100 um apart across the spine.
      - The testbench's runs on the changed RTL, reset with a one-cycle pulse
        in mid-traffic and an access in the first cycle after reset, and the
        workload at 32 pixels a cycle with a close latency of 18 cycles. Flat

@@ -508,12 +508,12 @@ The die has one clock domain and one reset, and you cannot reset a tile
 alone inside the die. ``rst_n`` cannot reach the ports and all eight tiles
 in one cycle. The pin therefore passes through three registers, one at the
 west edge, one at the middle of the die and a last one. The last register
-drives every unit of the top, and each tile column (``u_tile<c>`` and
-``u_tile<c+4>``) has its own copy of it, placed beside the column's two
-notches, which drives the two tiles' ``rst_n`` ports. One register cannot
-reach the east tiles in a cycle at SS. All copies load the same middle
-register at every edge, so this internal reset is low in every unit and tile
-at the same edges.
+drives every unit of the top, and each tile has its own copy of it, placed
+in the spine at the mouth of the tile's notch, which drives the tile's
+``rst_n`` port. One register cannot reach the east tiles in a cycle at SS,
+because the tile needs about 347 ps behind its ``rst_n`` pin. All copies
+load the same middle register at every edge, so this internal reset is low
+in every unit and tile at the same edges.
 
 The figure link keeps the pin in its transfer rule, and the die input
 register captures nothing at an edge at which the pin is low. The pixel link

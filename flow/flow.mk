@@ -92,7 +92,8 @@ SYNTH_SETTINGS := DESIGN_TOP RTL_FILES VT_LIST SLOW_LIBS DONT_USE_CELLS SYNTH_BL
 FLOORPLAN_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl floorplan.tcl scan_swap.tcl report.tcl) \
   $(wildcard $(addprefix $(FLOW_DIR)/$(BLOCK)/,floorplan.tcl pins.tcl pdn.tcl)) $(SDC_FILES) $(MACRO_VIEWS)
 FLOORPLAN_SETTINGS := $(KIT_SETTINGS) SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOORPLAN_SETTINGS_BLOCK $(FLOORPLAN_SETTINGS_BLOCK)
-GPLACE_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl gplace.tcl scan_stitch.tcl report.tcl) $(wildcard $(FLOW_DIR)/$(BLOCK)/scan_stitch.tcl) $(SDC_FILES) $(MACRO_VIEWS)
+GPLACE_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl gplace.tcl scan_stitch.tcl report.tcl) \
+  $(wildcard $(addprefix $(FLOW_DIR)/$(BLOCK)/,registers.tcl scan_stitch.tcl)) $(SDC_FILES) $(MACRO_VIEWS)
 GPLACE_SETTINGS := $(KIT_SETTINGS) SCAN_CHAINS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 PLACE_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl place.tcl report.tcl) $(SDC_FILES) $(MACRO_VIEWS)
 PLACE_SETTINGS := $(KIT_SETTINGS) SETUP_SLACK_TARGET_PS SETUP_MARGIN_PS MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_DESIGN_ARGS

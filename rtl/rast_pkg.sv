@@ -28,7 +28,6 @@ package rast_pkg;
   // link widths
   localparam int PACKET_BITS = 128;
   localparam int TILES = 8;
-  localparam int TILE_COLUMNS = TILES / 2;
   localparam int TILE_PIX_BITS = GRAY_BITS * TREES;
   localparam int DIE_PIX_BITS = TILES * TILE_PIX_BITS;
   localparam int TILE_CHAINS = 4;

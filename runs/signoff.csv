@@ -6,11 +6,11 @@ rast_tile,cell_area_um2,3997.84
 rast_tile,core_area_um2,9736.79
 rast_tile,die_area_um2,9840.53
 rast_tile,excepted_endpoints,0
-rast_tile,exceptions,4
+rast_tile,exceptions,3
 rast_tile,hold_slack_ns,0.006913
 rast_tile,period_ns,0.909
 rast_tile,power_mw,20.103
-rast_tile,setup_slack_ns,0.023414
+rast_tile,setup_slack_ns,0.004426
 rast_tile,synth_cells,26428
-rast_tile,timed_endpoints,18114
+rast_tile,timed_endpoints,22623
 rast_tile,wire_length_um,119850

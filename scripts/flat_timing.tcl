@@ -10,6 +10,7 @@ set top_dir [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "build/ras
 set tile_dir [expr {[info exists ::env(FLAT_TILE)] ? $::env(FLAT_TILE) : "build/rast_tile"}]
 set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat_timing"}]
 set modes [expr {[info exists ::env(FLAT_MODES)] ? $::env(FLAT_MODES) : "func shift"}]
+set views [expr {[info exists ::env(FLAT_VIEWS)] ? $::env(FLAT_VIEWS) : ""}]
 set corners {slow fast}
 file mkdir $out
 
@@ -18,7 +19,7 @@ if {[llength $modes] > 1} {
   set failed 0
   foreach mode $modes {
     puts "flat: mode $mode"
-    if {[catch {exec env FLAT_MODES=$mode sta -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
+    if {[catch {exec env FLAT_MODES=$mode FLAT_VIEWS=$views sta -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
       puts "flat: FAIL mode $mode missed or did not finish"
       set failed 1
     }
@@ -35,7 +36,8 @@ proc level_files {dir corner} {
   }
   return [list $dir/6_final.v $dir/6_final.spef]
 }
-foreach dir [list $top_dir $tile_dir] {
+set dirs [expr {$views eq "" ? [list $top_dir $tile_dir] : [list $top_dir]}]
+foreach dir $dirs {
   foreach corner $corners {
     foreach file [level_files $dir $corner] {
       if {![file exists $file]} {
@@ -60,9 +62,21 @@ foreach corner $corners {
   }
 }
 
-# Link the die with the tile's own netlist in place of its view
-puts "flat: $mode, top from $top_dir, tile from $tile_dir"
-read_verilog [lindex [level_files $tile_dir slow] 0]
+# Link the die with the tile's own netlist in place of its view, or with the view itself to compare
+if {$views eq ""} {
+  puts "flat: $mode, top from $top_dir, tile from $tile_dir"
+  read_verilog [lindex [level_files $tile_dir slow] 0]
+} else {
+  puts "flat: $mode, top from $top_dir, tile by its views in $views"
+  foreach corner $corners {
+    set view $views/rast_tile_$corner.lib
+    if {![file exists $view]} {
+      puts "flat: FAIL no $view"
+      exit 1
+    }
+    read_liberty -corner $corner $view
+  }
+}
 read_verilog [lindex [level_files $top_dir slow] 0]
 link_design rast_top
 set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == rast_tile" *] {get_full_name $cell}]]
@@ -73,7 +87,7 @@ puts "flat: [llength [get_cells -hierarchical *]] instances, tiles [join $tiles 
 # wires. The slow and fast files come from one set of RC rules and are the same, so one set of
 # files is read for every corner, and the reads add up.
 foreach corner $corners {
-  foreach dir [list $top_dir $tile_dir] {
+  foreach dir $dirs {
     if {[catch {exec cmp -s [lindex [level_files $dir slow] 1] [lindex [level_files $dir $corner] 1]}]} {
       puts "flat: FAIL the parasitics of $dir differ between corners"
       exit 1
@@ -81,8 +95,10 @@ foreach corner $corners {
   }
 }
 read_spef [lindex [level_files $top_dir slow] 1]
-foreach tile $tiles {
-  read_spef -path $tile [lindex [level_files $tile_dir slow] 1]
+if {$views eq ""} {
+  foreach tile $tiles {
+    read_spef -path $tile [lindex [level_files $tile_dir slow] 1]
+  }
 }
 report_parasitic_annotation
 
@@ -117,6 +133,28 @@ foreach corner $corners {
       -through [get_pins -of_objects [get_cells $tiles] -filter "direction == output"] >> $report
   }
 }
+# Worst slack through each tile's port groups, setup at the slow corner and hold at the fast one,
+# which the same run with the views gives for comparison
+foreach tile $tiles {
+  foreach group {rst_n fig_valid fig_data pix_ready scan_in scan_en fig_ready pix_valid pix_last pix_data scan_out} {
+    set pins [get_pins -quiet $tile/$group*]
+    if {![llength $pins]} {
+      continue
+    }
+    set figures {}
+    foreach {side corner} {max slow min fast} {
+      set path [lindex [find_timing_paths -through $pins -path_delay $side -scenes $corner -group_path_count 1] 0]
+      lappend figures [expr {$path eq "" ? "none" : [format "%.1f" [get_property $path slack]]}]
+    }
+    puts [format "flat: %s through %s/%s setup %s ps, hold %s ps" $mode $tile $group {*}$figures]
+  }
+}
+
+# The views hide the tile's registers, so a run with them ends here
+if {$views ne ""} {
+  exit 0
+}
+
 # Clock arrival at each level's registers, late at the slow corner and early at the fast one
 set arrivals {}
 foreach pin [all_registers -clock_pins] {

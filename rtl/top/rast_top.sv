@@ -30,7 +30,7 @@ module rast_top
   logic input_enable;
   logic relay_reset_n;
   logic unit_reset_n;
-  logic [TILE_COLUMNS-1:0] column_reset_n;
+  logic [TILES-1:0] tile_reset_n;
 
   reset_control u_reset_control (
     .clk(clk),
@@ -38,7 +38,7 @@ module rast_top
     .input_enable(input_enable),
     .relay_reset_n(relay_reset_n),
     .unit_reset_n(unit_reset_n),
-    .column_reset_n(column_reset_n)
+    .tile_reset_n(tile_reset_n)
   );
 
   // Figure port
@@ -134,7 +134,7 @@ module rast_top
 
   rast_tile u_tile0 (
     .clk(clk),
-    .rst_n(column_reset_n[0]),
+    .rst_n(tile_reset_n[0]),
     .fig_valid(tile_fig_valid[0]),
     .fig_ready(tile_fig_ready[0]),
     .fig_data(tile_fig_data),
@@ -150,7 +150,7 @@ module rast_top
 
   rast_tile u_tile1 (
     .clk(clk),
-    .rst_n(column_reset_n[1]),
+    .rst_n(tile_reset_n[1]),
     .fig_valid(tile_fig_valid[1]),
     .fig_ready(tile_fig_ready[1]),
     .fig_data(tile_fig_data),
@@ -166,7 +166,7 @@ module rast_top
 
   rast_tile u_tile2 (
     .clk(clk),
-    .rst_n(column_reset_n[2]),
+    .rst_n(tile_reset_n[2]),
     .fig_valid(tile_fig_valid[2]),
     .fig_ready(tile_fig_ready[2]),
     .fig_data(tile_fig_data),
@@ -182,7 +182,7 @@ module rast_top
 
   rast_tile u_tile3 (
     .clk(clk),
-    .rst_n(column_reset_n[3]),
+    .rst_n(tile_reset_n[3]),
     .fig_valid(tile_fig_valid[3]),
     .fig_ready(tile_fig_ready[3]),
     .fig_data(tile_fig_data),
@@ -198,7 +198,7 @@ module rast_top
 
   rast_tile u_tile4 (
     .clk(clk),
-    .rst_n(column_reset_n[0]),
+    .rst_n(tile_reset_n[4]),
     .fig_valid(tile_fig_valid[4]),
     .fig_ready(tile_fig_ready[4]),
     .fig_data(tile_fig_data),
@@ -214,7 +214,7 @@ module rast_top
 
   rast_tile u_tile5 (
     .clk(clk),
-    .rst_n(column_reset_n[1]),
+    .rst_n(tile_reset_n[5]),
     .fig_valid(tile_fig_valid[5]),
     .fig_ready(tile_fig_ready[5]),
     .fig_data(tile_fig_data),
@@ -230,7 +230,7 @@ module rast_top
 
   rast_tile u_tile6 (
     .clk(clk),
-    .rst_n(column_reset_n[2]),
+    .rst_n(tile_reset_n[6]),
     .fig_valid(tile_fig_valid[6]),
     .fig_ready(tile_fig_ready[6]),
     .fig_data(tile_fig_data),
@@ -246,7 +246,7 @@ module rast_top
 
   rast_tile u_tile7 (
     .clk(clk),
-    .rst_n(column_reset_n[3]),
+    .rst_n(tile_reset_n[7]),
     .fig_valid(tile_fig_valid[7]),
     .fig_ready(tile_fig_ready[7]),
     .fig_data(tile_fig_data),

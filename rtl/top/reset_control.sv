@@ -9,14 +9,14 @@ module reset_control
   output logic                    input_enable,
   output logic                    relay_reset_n,
   output logic                    unit_reset_n,
-  output logic [TILE_COLUMNS-1:0] column_reset_n
+  output logic [TILES-1:0]        tile_reset_n
 );
 
   // The pin goes through three registers: one at the west edge, one at the die middle and a last
-  // one that drives the top's units. Each tile column gets its own copy of the last register, which
-  // placement puts beside the column's two notches, since one register cannot reach the east tiles
-  // within a cycle. All of them therefore enter and leave reset at the same edge, and a one-cycle
-  // pulse clears every queue together.
+  // one that drives the top's units. Each tile gets its own copy of the last register, which the
+  // floorplan puts at its notch, since one register cannot reach the east tiles within a cycle. All
+  // of them therefore enter and leave reset at the same edge, and a one-cycle pulse clears every
+  // queue together.
   logic sample_n;
   logic relay_n;
 
@@ -25,15 +25,15 @@ module reset_control
     relay_n <= sample_n;
   end
 
-  // Keep the top's register and the column copies apart, because Yosys merges equal registers that
+  // Keep the top's register and the tile copies apart, because Yosys merges equal registers that
   // are kept only by name
   (* keep *) always_ff @(posedge clk) begin
     unit_reset_n <= relay_n;
   end
 
-  for (genvar column = 0; column < TILE_COLUMNS; column++) begin : g_column
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     (* keep *) always_ff @(posedge clk) begin
-      column_reset_n[column] <= relay_n;
+      tile_reset_n[tile] <= relay_n;
     end
   end
 
