@@ -54,7 +54,7 @@
       "+test=r1_closes",
       "+test=r2_dose",
       "+test=r3_stripes",
-      "+test=reset +seed=6",
+      "+test=reset +seed=6 +capture",
       "+test=edges",
       "+test=queue"
     ]

@@ -653,7 +653,10 @@ no asynchronous domains.
 
 Clock gates are instances of the ``clock_gate`` wrapper, which holds an
 ``ICGx1_ASAP7_75t_L``. Its test enable is ``scan_en`` OR ``test_mode``, so
-gated registers are clocked in shift and in capture.
+gated registers are clocked in shift and in capture. In capture every clock
+gate passes every edge, so a window keeps only its first group unless it is
+copied again, and the binning copies of the figure's first row load bits 31
+to 16 of each packet that enters binning. Leave capture through a reset.
 
 The top's tree starts at the west ``clk`` pin, runs a trunk east along the
 spine and feeds the eight tile ``clk`` pins and the top's registers. The

@@ -83,6 +83,7 @@ module rast_tb;
   int unsigned stall_max;
   bit measure;
   bit verbose;
+  bit capture;
 
   real period_ns;
   int unsigned seed;
@@ -190,6 +191,9 @@ module rast_tb;
       $display("ERROR: %s: run ended at expected beat %0d before the end of the stream", test_name, expected_index);
       errors++;
     end
+    if (errors == 0 && capture) begin
+      check_capture();
+    end
     $display("%s: %0d cycles, %0d packets, %0d beats, %0d windows, %0d resets, %0d errors",
              test_name, cycle, packets_sent, beats_seen, windows_seen, resets_done, errors);
     $display("FIGURE cycles %0d", cycle);
@@ -200,6 +204,127 @@ module rast_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  endtask
+
+  // Capture-mode check
+  // Three windows are sent with both test pins low, then with test_mode high and scan_en low, then
+  // with both low again. scan_en alone is never raised, because on the netlists that this bench also
+  // runs it shifts the scan chains.
+  localparam int CAPTURE_PACKETS = 4;
+  localparam int CAPTURE_BEATS = 12;
+  localparam int CAPTURE_CYCLES = 200;
+
+  function automatic logic [PACKET_BITS-1:0] full_figure(bit close);
+    // rows 0 to SUBROWS - 1, x from 0 to 16384, which covers every window of the run
+    return {KIND_FIGURE, close, 1'b0, 16'd0, 8'(SUBROWS), 24'd0, 24'h40_0000, 16'd0, 16'd0, 20'd0};
+  endfunction
+
+  // In capture the back buffer loads the emptied front buffer at the edge after the copy, so only
+  // group 0 of a window that no figure follows keeps its pixels. The figure of the last window is
+  // dropped at binning (see check_capture).
+  function automatic logic [DIE_PIX_BITS-1:0] capture_beat(bit test, int beat);
+    int window;
+    int group;
+    window = beat / GROUPS;
+    group = beat % GROUPS;
+    if (window == 1 || (test && (window == 2 || group != 0))) begin
+      return '0;
+    end
+    return {(DIE_PIX_BITS / GRAY_BITS){4'hF}};
+  endfunction
+
+  task automatic check_capture();
+    logic [PACKET_BITS-1:0] packet [CAPTURE_PACKETS];
+    int gap [CAPTURE_PACKETS];
+    logic [DIE_PIX_BITS-1:0] want;
+    int sent;
+    int wait_count;
+    int beat;
+    int phase_cycles;
+
+    // In capture the binning copies of oy load bits 31:16 of every packet that enters binning. A bare
+    // close ignores those bits, so this one moves every copy to row 256 and the figure right behind
+    // it reaches no tile.
+    packet[0] = full_figure(1'b1);
+    packet[1] = {KIND_CLOSE, 94'd0, 16'd256, 16'd0};
+    packet[2] = full_figure(1'b0);
+    packet[3] = {KIND_CLOSE, 126'd0};
+    gap = '{8, 0, 8, 0};
+
+    // Reset in functional mode
+    $display("%s: cycle %0d, capture check, rst_n low for 10 cycles", test_name, cycle);
+    fig_valid <= 1'b0;
+    fig_data <= '0;
+    pix_ready <= 1'b1;
+    scan_en <= 1'b0;
+    test_mode <= 1'b0;
+    rst_n <= 1'b0;
+    repeat (10) begin
+      @(posedge clk);
+      cycle++;
+    end
+    rst_n <= 1'b1;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      test_mode <= phase == 1;
+      $display("%s: cycle %0d, capture check, scan_en 0, test_mode %0d", test_name, cycle, phase == 1);
+      repeat (4) begin
+        @(posedge clk);
+        cycle++;
+      end
+
+      // Send the packets and check the beats
+      sent = 0;
+      wait_count = 0;
+      beat = 0;
+      phase_cycles = 0;
+      while (beat < CAPTURE_BEATS) begin
+        @(posedge clk);
+        cycle++;
+        phase_cycles++;
+        if (phase_cycles > CAPTURE_CYCLES) begin
+          $display("ERROR: %s: cycle %0d: capture check, test_mode %0d: %0d of %0d beats after %0d cycles",
+                   test_name, cycle, phase == 1, beat, CAPTURE_BEATS, CAPTURE_CYCLES);
+          errors++;
+          return;
+        end
+
+        if (pix_valid === 1'b1) begin
+          want = capture_beat(phase == 1, beat);
+          if (pix_data !== want || pix_last !== (beat % GROUPS == GROUPS - 1)) begin
+            $display("ERROR: %s: cycle %0d: capture check, test_mode %0d, window %0d beat %0d: got %h last %0d, expected %h last %0d",
+                     test_name, cycle, phase == 1, beat / GROUPS, beat % GROUPS, pix_data, pix_last, want,
+                     beat % GROUPS == GROUPS - 1);
+            errors++;
+            return;
+          end
+          beat++;
+        end
+
+        if (fig_valid && fig_ready) begin
+          wait_count = gap[sent];
+          sent++;
+        end
+        if (sent < CAPTURE_PACKETS && wait_count == 0) begin
+          fig_valid <= 1'b1;
+          fig_data <= packet[sent];
+        end
+        else begin
+          fig_valid <= 1'b0;
+          fig_data <= '0;
+          if (wait_count > 0) begin
+            wait_count--;
+          end
+        end
+      end
+      $display("%s: cycle %0d, capture check, test_mode %0d, %0d beats correct", test_name, cycle, phase == 1, beat);
+
+      // Let the die run empty before the pins change
+      repeat (8) begin
+        @(posedge clk);
+        cycle++;
+      end
+    end
   endtask
 
   // Move to the stimulus entry at index and set up its gap
@@ -245,6 +370,7 @@ module rast_tb;
       test_name = "workload";
     end
     verbose = $test$plusargs("verbose");
+    capture = $test$plusargs("capture");
     seed = 1;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;

@@ -63,7 +63,7 @@ else
     "+test=r1_closes"
     "+test=r2_dose"
     "+test=r3_stripes"
-    "+test=reset +seed=6"
+    "+test=reset +seed=6 +capture"
     "+test=edges"
     "+test=queue"
   )

@@ -31,6 +31,26 @@ proc register_behind {net} {
   return ""
 }
 
+# Buffers and inverters between a register and a tile pin
+proc cells_between {pin} {
+  set cells {}
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return $cells
+    }
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $cells
+}
+
 # Group the tiles' reset pins by their register
 set pins_by_register {}
 foreach inst [$block getInsts] {
@@ -61,8 +81,14 @@ dict for {register pins} $pins_by_register {
     set y [expr {[$tile yMin] - $row_height}]
   }
   $register setLocation $x $y
-  puts [format "registers: %s moved to %.3f %.3f um, at the notch of %s" [$register getName] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [[$pin getInst] getName]]
+
+  # Move the output inverter with it, since placement left it between the old place and the pin
+  set cells [cells_between $pin]
+  foreach cell $cells {
+    $cell setLocation $x $y
+  }
+  puts [format "registers: %s and %d cells moved to %.3f %.3f um, at the notch of %s" [$register getName] \
+    [llength $cells] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [[$pin getInst] getName]]
 }
 if {[dict size $pins_by_register] != 8} {
   error "registers: [dict size $pins_by_register] reset registers for the tiles, not one for each of the 8 tiles"
