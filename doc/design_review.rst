@@ -131,9 +131,9 @@ runs/.
      - Die run 09: flat timing of the routed die holds the tile's registers
        within 6 ps of the top's at SS (mean late arrival 625.6 against
        631.6 ps). The 60 ps of run 06 came from parasitics that the flat
-       script had lost. Flat setup misses by 39.5 ps on paths into the two
-       east tiles, because the tile's views assume a sharp edge at their
-       inputs (open).
+       script had lost. Die run 12 holds them within 6 ps again (639.1
+       against 633.2 ps), and flat setup misses by 1.5 ps on one path into
+       ``u_tile7`` (open).
    * - R11
      - The plan puts every tile pin on a notch edge, inside the tile's
        bounding box. In the first abstract each pin's opening in the
@@ -164,7 +164,8 @@ runs/.
      - The testbench's runs on the changed RTL, reset with a one-cycle pulse
        in mid-traffic and an access in the first cycle after reset, and the
        workload at 32 pixels a cycle with a close latency of 18 cycles. Flat
-       timing of die run 12.
+       timing of die run 12: +43.6 ps or more through every tile's
+       ``rst_n``.
    * - R13
      - The top's own last reset register still drives units up to the east
        edge, against the plan's rule that no wire crosses more than half the
@@ -172,7 +173,8 @@ runs/.
      - medium
      - None. A top register needs only its own setup time behind the reset,
        not a tile's 347 ps, so the path fits in a cycle with repeaters.
-     - The die's sign-off timing in ``func`` at SS.
+     - The die's sign-off timing in ``func`` at SS, which meets setup on
+       every register of the top (die run 12).
    * - R14
      - A scan input register beside the tile takes its core-mode D input
        from the west pin, whose budget leaves 409 ps, across up to 400 um.
@@ -184,4 +186,5 @@ runs/.
        exception. The die's synthesis reads the tile as a black box, so the
        registers keep their load and stay in the netlist.
      - The die's sign-off timing in ``func`` at SS, and the scan shift
-       check of the die's final netlist.
+       check of the die's final netlist (16 chains of 2,374 to 2,375 flops,
+       die run 12).

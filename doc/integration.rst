@@ -4,18 +4,28 @@ Homburg-RAST integration notes
 
 Homburg-RAST is the die that turns fractured trapezoids from the
 decompression die into 4-bit gray pixels for the blanking drivers, 32 pixels
-a cycle at 1.1 GHz. You connect it through one clock, one reset, a 128-bit
-figure link on its west edge, a 128-bit pixel link on its east edge, sixteen
-scan chains and its power bumps. Its function, floorplan and budgets are in
-the specification (Homburg-RAST specification), and its ports and registers
-in the interface document (Homburg-RAST interface).
+a cycle at 1.1 GHz. It measures 512.88 x 193.128 um and holds eight copies of
+the L-shaped tile ``rast_tile`` (121.488 x 81.0 um) in two mirrored rows, with
+the top ``rast_top`` in the spine between them. You connect it through one
+clock, one reset, a 128-bit figure link on its west edge, a 128-bit pixel link
+on its east edge, sixteen scan chains and 30 power bumps. Its function,
+floorplan and budgets are in the specification (Homburg-RAST specification),
+and its ports and registers in the interface document (Homburg-RAST
+interface).
+
+The die is not signed off. The tile passes its own sign-off (tile run 07),
+and the open items of the die are listed under `Known limits`_.
 
 
 What you receive
 ================
 
-The Makefile builds the hand-off views from the routed databases of both
-levels. None of them exists yet.
+``make handoff`` gathers the hand-off in ``build/handoff/`` from the run of
+record that ``make signoff`` built and judged. It rebuilds nothing, so run it
+after ``make signoff``, and it stops on any missing file. Its
+``manifest.csv`` gives each file's size and SHA-256, the commit and whether
+the working tree differed from it, and the run that judged or measured the
+file. A file that no sign-off run has judged is marked "not judged".
 
 .. list-table::
    :header-rows: 1
@@ -23,159 +33,177 @@ levels. None of them exists yet.
    * - View
      - Level
      - Content
-     - Status
-   * - tile abstract (LEF)
+     - State
+   * - abstract (LEF)
      - tile
-     - L outline, signal pins on the notch edges on M4 and M5, power pins on
-       the M6 straps, no obstruction in the notch, four spacings open round
-       each pin
-     - built (``make handoff``)
+     - L outline, signal pins on the notch edges on M4 and M5, supply pins
+       on the M6 straps, no obstruction in the notch, four spacings (96 nm)
+       open round each pin
+     - written from the finished tile that its sign-off judged
+   * - Liberty, one file per corner (slow, typical, fast)
+     - tile
+     - timing arcs referred to the ``clk`` pin, data inputs driven by a
+       ``BUFx4`` and limited to 40 ps (see `Port timing`_)
+     - written from the same database, after the die of die runs 08 to 10
+       was built on earlier views without input drivers
    * - GDS
-     - tile and die
-     - full layout, the die with the eight tiles' own GDS in it
-     - built (die run 08, after the ECO of die run 10)
-   * - LEF
-     - die
-     - outline and pins of the die
-     - not built
-   * - Liberty, one file per corner (SS, TT, FF)
      - tile
-     - timing arcs referred to the ``clk`` pin, written one corner a session
-     - built; the die has none
-   * - netlist
-     - tile and die
-     - gate-level Verilog of the routed design
-     - built
-   * - SPEF
-     - tile and die
-     - extracted parasitics; one set of RC rules serves every corner
-     - built
+     - full layout
+     - the file that the tile's sign-off judged
+   * - netlist and SPEF
+     - tile
+     - routed netlist and its extracted parasitics, one set of RC rules for
+       every corner
+     - written from the judged database
+   * - GDS
+     - die
+     - full layout with the eight tiles' own GDS in it
+     - streamed in die run 12 and judged by its sign-off before any ECO
+   * - netlist and SPEF
+     - die
+     - routed netlist of the top and its parasitics
+     - from die run 12, judged by its sign-off before any ECO
+   * - LEF and Liberty
+     - die
+     -
+     - not built
    * - SDC, one file per mode (``func``, ``shift``)
      - tile and die
-     - clocks, case analysis and port budgets
-     - written
-   * - peak workload and IR maps
+     - clock, case analysis, drivers, loads and port budgets
+     - written. The tile's ``shift`` file has changed since its sign-off
+       run, which held ``scan_en`` by case analysis.
+   * - peak workload
      - die
-     - the peak streams with their tile power, and maps of the flat static
-       drop of each rail at 1.25 times the peak power
-     - run (tile run 06, die run 11)
+     - five streams with their expected output, and the tile power of each
+     - measured on the finished tile (tile run 06)
+   * - drop maps
+     - die
+     - flat static drop of each rail at 1.25 times the peak power
+     - die run 11, on the die before its ECO
    * - grid and Vt figures
      - tile and die
-     - the tables below
-     - measured
-
-``make handoff`` gathers these views, the drop maps and the peak streams'
-power in ``build/handoff/``.
-
-The power grid of each level:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Layer
-     - Width
-     - Pitch (VDD and VSS alternate at half of it)
-     - Where
-   * - tile
-     - M1, M2
-     - 0.018 um
-     - every row
-     - cell rails
-   * - tile
-     - M5
-     - 0.12 um
-     - 5.4 um
-     - both arms, cut at the notch
-   * - tile
-     - M6
-     - 0.288 um
-     - 5.4 um
-     - both arms; the tile's supply pins
-   * - top
-     - M5
-     - 0.12 um
-     - 5.16 um
-     - spine and margins
-   * - top
-     - M6
-     - 0.288 um
-     - 4.32 um
-     - spine and margins
-   * - top
-     - M7
-     - 0.544 um
-     - 2.064 um
-     - whole die, power only over the tiles
-   * - top
-     - M8
-     - 2.0 um
-     - 6.0 um
-     - whole die
-   * - top
-     - M9
-     - 2.0 um
-     - 7.74 um
-     - whole die, 15 VDD and 15 VSS bumps land here
-
-The Vt mix of each finished level (``make check-vt-tile``, ``check-vt-top``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Instances
-     - LVT
-     - SLVT
-   * - tile
-     - 27,095
-     - 99.08%
-     - 0.92%
-   * - die's own cells
-     - 9,737
-     - 96.85%
-     - 3.15%
+     - tables and a picture of each level's grid, and the Vt mix
+     - measured by ``make handoff`` from the finished databases and
+       netlists (see `Power feed`_ and `Cell counts and Vt mix`_)
 
 
 Clock
 =====
 
 The die has one clock, ``clk``, on its west edge at the spine. It runs at
-1.1 GHz in functional mode and at 100 MHz in scan shift. There are no other
-clock domains and no clock outputs. Both links are timed against ``clk``, and
-the decompression die and the blanking drivers must run on the same clock.
+1.1 GHz in functional mode and at up to 100 MHz in scan shift. There are no
+other clock domains and no clock outputs. Both links are timed against
+``clk``, so the decompression die and the blanking drivers must run on the
+same clock.
+
+Inside the die, the top's tree runs a trunk east along the spine to four
+column taps and balances its registers at the slow corner. It drives each
+tile's ``clk`` pin earlier than its own registers by the tile's insertion
+delay, which it reads from the tile's Liberty view. In the routed die the
+tile registers and the top's registers are clocked within 6 ps of each other
+at SS (639.1 against 633.2 ps mean, die run 12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Die, ``clk`` pin to the top's registers
+     - Tile, ``clk`` pin to its registers (mean)
+     - Tile Liberty view, clock tree path (rising edge)
+   * - SS
+     - 594.7 ps at the port registers; 633.2 ps mean over all, 600.3 to
+       657.6 ps (late, flat)
+     - 211.4 ps
+     - 173.2 to 200.5 ps
+   * - TT
+     - 455.2 ps at the port registers
+     - 157.1 ps
+     - 131.1 to 153.4 ps
+   * - FF
+     - 374.1 ps at the port registers
+     - 126.1 ps
+     - 106.8 to 126.4 ps
+
+The tile's means come from its sign-off (tile run 07), and the ranges from
+its Liberty views. The die's figures come from its sign-off and its flat
+timing (die run 12).
+
+The die's port budgets count from the mean clock arrival at its port
+registers, not from the ``clk`` pin. The register in the decompression die
+that drives ``fig_data``, and the one in the blanking drivers that captures
+``pix_data``, must therefore be clocked together with the die's port
+registers. Your clock tree must reach the die's ``clk`` pin earlier than
+those registers by the die's insertion delay, 594.7 ps at SS at the port
+registers (die run 12). If you
+place the tile on its own, drive its ``clk`` pin earlier than your registers
+by the tile's insertion delay in the same way.
 
 
 Reset
 =====
 
 ``rst_n`` is synchronous and active low, and it is timed like the other
-inputs. A pulse of one cycle resets the whole die. The die registers the pin
-and carries it with equal depth to every unit, the eight tiles included.
-``fig_ready`` falls after the first edge that samples ``rst_n`` low and rises
-again a few cycles after the pin returns high (specification, section Reset).
-Keep ``fig_valid`` and its packet offered through the reset if you want the
-packet taken afterwards.
+inputs. A low sample at a single edge resets the whole die. You cannot reset
+a tile alone. The pin passes through three registers before it reaches the
+units and the eight tiles, so the ports respond as below. The last of the
+three has one copy for the top's units and one for each tile, placed at the
+tile's notch, and all copies load the same register at every edge. E0 is the first
+edge that samples ``rst_n`` low, and k is the number of edges that sample it
+low (specification, section Reset).
 
-The pixel link does not stop at once. Beats that you take in the first edges
-after the pin's first low sample belong to windows closed before the reset
-and are correct. A window whose last beat has not arrived when ``pix_valid``
-falls is lost, and you must discard the beats of it that you have taken. Any
-other packet taken before the reset is lost, and the configuration returns
-to its reset values.
+.. list-table::
+   :header-rows: 1
 
-After reset all tiles have stripe origin 0. Write ORIGIN to each tile, and
-the dose table and MODE if the reset values do not suit you, before the first
-figure.
+   * - Edge
+     - Figure link
+     - Pixel link
+   * - E0
+     - takes nothing, and ``fig_ready`` is low after this edge
+     - a beat offered with ``pix_ready`` high transfers
+   * - E0 + 1 and E0 + 2
+     - takes nothing
+     - a beat offered with ``pix_ready`` high transfers, and ``pix_valid``
+       is low after E0 + 2
+   * - E0 + 3 to E0 + k + 2
+     - takes nothing, and ``fig_ready`` is high after the last of these
+       edges
+     - no beat
+   * - E0 + k + 3
+     - a packet offered transfers
+     - ``pix_valid`` stays low until the first window after reset
+
+Every beat that transfers from E0 on belongs to a window closed before the
+reset and is correct. A window whose last beat has not transferred when
+``pix_valid`` falls is lost, and you must discard the beats of it that you
+have taken. Every other packet taken before the reset is lost, and the
+configuration returns to its reset values. Keep ``fig_valid`` and its packet
+offered through the reset if you want the packet taken afterwards.
+
+After reset every tile has stripe origin 0. Write ORIGIN to each tile, and
+the dose table and MODE if their reset values do not suit you, before the
+first figure.
 
 
 Scan access
 ===========
 
-The die has 16 scan chains, with ``scan_in[15:0]`` on the west edge and
-``scan_out[15:0]`` on the east edge. Each chain runs through a segment of top
-flops, two chains of one tile and four top flops at the east edge
-(specification, section Scan).
+Every register except the clock gates is a scan flop. The die has 16 chains,
+with ``scan_in[15:0]`` on the west edge and ``scan_out[15:0]`` on the east
+edge. Chain c belongs to tile ``u_tile<t>`` with t = c / 2, rounded down,
+and shifts through these flops in order:
+
+#. four top flops beside the west edge, next to ``scan_in[c]``,
+#. a strip of top flops in the column of ``u_tile<t>``,
+#. the scan input register ``scan_in_q[c]``, which the RTL places ahead
+   of the tile behind a first register ``scan_in_sample[c]`` near the pin,
+#. tile chain 2(c mod 2) and then tile chain 2(c mod 2) + 1 of ``u_tile<t>``,
+#. four top flops beside the east edge, next to ``scan_out[c]``.
+
+Each tile has four chains of 1,127 or 1,128 flops, and each die chain holds
+2,374 or 2,375 flops (37,994 in all, 0.04% apart, die run 12).
+Each ``scan_in`` and ``scan_out`` pin has a register beside it, so these
+pins keep their port budgets in the functional mode without a timing
+exception.
 
 .. list-table::
    :header-rows: 1
@@ -183,39 +211,254 @@ flops, two chains of one tile and four top flops at the east edge
    * - Operation
      - ``scan_en``
      - ``test_mode``
+     - ``clk``
    * - functional
      - 0
      - 0
-   * - scan shift, up to 100 MHz
+     - 1.1 GHz
+   * - scan shift
      - 1
      - 1
+     - up to 100 MHz
    * - capture
      - 0
      - 1
+     - up to 100 MHz
+
+The clock gates are enabled whenever ``scan_en`` or ``test_mode`` is high,
+so every register is clocked in shift and in capture. In the ``shift`` mode
+``test_mode`` is held at 1, and ``scan_en`` is timed as an input at the
+shift clock, so you can change it at any edge within its budget of 3 ns.
 
 
 Power feed
 ==========
 
-The die is fed only through its bumps, 24 of them at a 50 um pitch, VDD and
-VSS alternating in a checkerboard (specification, section Power). All of
-them must be connected. The die's static drop budget counts from the bumps.
-The drop in the package and the board is outside it and is yours to budget.
+The die is fed only through its bumps, 15 VDD and 15 VSS at a pitch of 50 um
+in a checkerboard (specification, section Power). Ten columns stand at
+x = 31.44 + 50i um (i = 0 to 9), and three rows at y = 46.564, 96.564 and
+146.564 um, the middle one on the spine's centre. VDD lies where i + j is
+even, with j = 0 for the south row. Each bump lands on the M9 straps under a
+pad 16 um wide. Connect every bump. The die's drop budget counts from the
+bumps, and the drop in the package and the board is yours to budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - die power on the testbench's workload
+     - 169 mW
+     - die run 12
+   * - tile power on the peak stream ``peak_windows``, typical corner
+     - 23.16 mW
+     - tile run 06
+   * - die power in the flat drop analysis, 1.25 times the peak
+     - 240.7 mW
+     - die run 11
+
+The grid of each level, as measured in the finished databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - VDD to VSS (um)
+     - Where
+   * - tile
+     - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - 0.27
+     - cell rails
+   * - tile
+     - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - 0.192
+     - both arms, stopped at the notch
+   * - tile
+     - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 0.384
+     - both arms, the tile's supply pins
+   * - top
+     - M5
+     - vertical
+     - 0.12
+     - 5.16
+     - 2.58
+     - spine and margins
+   * - top
+     - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - 2.16
+     - spine and margins
+   * - top
+     - M7
+     - vertical
+     - 0.544
+     - 2.064
+     - 1.032
+     - whole die, power only over the tiles
+   * - top
+     - M8
+     - horizontal
+     - 2.0
+     - 6.0
+     - 3.0
+     - whole die
+   * - top
+     - M9
+     - vertical
+     - 2.0
+     - 7.74
+     - 3.87
+     - whole die, under the bumps
+
+The top's pitches in x divide the tile pitch of 123.84 um, and its pitches in
+y are symmetric about the spine's centre, so every tile sees the same grid
+above it. The die's vias from M6 to M7 are arrays of 3 x 7 cuts at a cut
+pitch of 0.08 um, from M7 to M8 of 26 x 7 cuts at 0.078 um, and from M8 to
+M9 of 17 x 18 cuts at 0.114 um. The tile's vias use the kit's cut pitches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - tile alone from its M6 pins, 1.0 times
+     - 0.30%
+     - 0.27%
+     - 0.8%
+     - tile run 07
+   * - top, from the bumps to the tile pins, 1.0 times
+     - 0.96%
+     - 0.95%
+     - 1.6%
+     - die run 12
+   * - whole die, flat from the bumps, 1.25 times the peak
+     - 1.58% (``u_tile3``)
+     - 1.22% (``u_tile5``)
+     - 3%
+     - die run 11
+
+The pictures ``rast_tile_grid.png`` (the tile's M5 and M6 straps with the
+notch) and ``rast_top_grid.png`` (the die's M7 to M9 with the bump pads) are
+in ``build/handoff/figures/``, with the full tables of straps, via arrays and
+drop beside them.
 
 
 Port timing
 ===========
 
 The die's port budgets count from the mean clock arrival at its port
-registers, not from the ``clk`` pin (specification, section Port budgets).
-The clock insertion delay from the pin to those registers is therefore not
-inside the budgets, and you must allow for it in the die-to-die hop. The
-Liberty views refer their arcs to the ``clk`` pin and include it.
+registers (see `Clock`_). The external delays below are the largest that
+the die accepts, and the least is 0 ps at every port. They assume that a
+``BUFx4_ASAP7_75t_R`` drives each input and that each output drives 10 fF
+(specification, section Port budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - External delay in ``func``
+   * - ``fig_valid``, ``fig_data``
+     - in
+     - 500 ps
+   * - ``fig_ready``
+     - out
+     - 500 ps
+   * - ``pix_ready``
+     - in
+     - 455 ps
+   * - ``pix_valid``, ``pix_last``, ``pix_data``
+     - out
+     - 455 ps
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 500 ps
+   * - ``scan_out``
+     - out
+     - 500 ps
+
+In the ``shift`` mode every port but ``clk`` has 3 ns. The die met these
+budgets in its sign-off, with 23 ps of skew between its port registers (die
+run 08).
+
+If you place the tile itself, note that its Liberty views keep the data
+inputs' driver, a ``BUFx4``, and carry a ``max_transition`` of 40 ps on
+every data input. You must deliver an edge of at most 40 ps at each tile
+input. The views' setup and hold values rest on the bare driver's edge of
+about 12 ps, while the tile's own sign-off drove its inputs through 9 fF of
+wire (32 ps), so with a 40 to 50 ps edge the views read up to 8.5 ps better
+than flat timing (die run 12). The clock port's driver is left out of the views, because the
+tool that writes them would count it into every arc. The earlier views
+assumed a sharp edge at every input, and the flat timing of the die built on
+them missed setup by 39.5 ps on paths into the east tiles, where long spine
+wires slowed the edge (die run 09). The tile needs the rest of the cycle
+behind ``rst_n``, which resets every unit, so drive each tile's ``rst_n``
+from a register of its own beside the notch (tile run 07).
+
+
+Cell counts and Vt mix
+======================
+
+The tile synthesizes to 26,428 cells and holds 27,095 logic cells when
+finished (tile run 04). The die's own logic places 13,284 cells with its
+repeaters, clock tree and hold buffers, 1,922 of them flops and 45 clock
+gates (die run 12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells
+     - LVT
+     - SLVT
+     - Netlist
+   * - tile
+     - 27,095
+     - 99.08%
+     - 0.92%
+     - finished tile
+   * - die's own cells
+     - 13,284
+     - 91.68%
+     - 8.32%
+     - finished die before any ECO (die run 12)
+
+No cell of either level is RVT. Counted over all instances, with taps,
+fill and decaps, SLVT is 0.84% of the tile and 4.80% of the die's own
+instances. The specification's limit is 35% of the instances of each level.
 
 
 Known limits
 ============
 
+- The die has no passing sign-off run. Before any ECO its hold misses by
+  6.8 ps at FF on two scan hops, 128 pins exceed a slew limit at SS, and flat
+  timing misses setup by 1.5 ps on one path into ``u_tile7`` (die run 12).
+- The die has no LEF or Liberty view.
+- The tile pitch is not two bump pitches, so the bumps fall differently over
+  each tile, and the east tiles drop most. The flat drop analysis takes M8
+  and M9 at the kit's estimate of 0.4 ohm a square and the bumps as ideal
+  sources, with no bump or package resistance (die run 11).
 - The pixel port is 128 bits wide because ``WINDOW_ROWS`` is 2. Another
   window height changes its width and the die's throughput.
 - A MODE write always reaches all tiles, and all tiles combine alike.
@@ -225,7 +468,3 @@ Known limits
   passes x = 65,535 must write ORIGIN again.
 - Closes less than four cycles apart, and a full pixel queue, stall the
   figure link. A DOSE write stalls it until all earlier windows are reduced.
-- The tile's clock insertion delay must match the top's balance at every
-  corner. Flat timing across both levels checks it and has not yet been run.
-- The static drop rests on 12 VDD bumps. If the tile outline grows past the
-  pitch, the bumps no longer fall alike over each tile.

@@ -726,8 +726,54 @@ period less the setup uncertainty, 882 ps in ``func`` and 9.973 ns in
 ``shift``. Both parts count from the mean clock arrival at their port
 registers. The rule therefore holds only while the top's registers on these
 paths are balanced against the tile's clock insertion delay (see
-`Clocks and modes`_). The tile's budgets are set for each group of ports with
-the tile's constraints.
+`Clocks and modes`_).
+
+The tile's constraints give each side 30% of the period, 273 ps, on every
+port group. The tile's own timing gives the slack behind each group at that
+split, and flat timing of the die gives the worst slack through each group
+with both levels' real paths. The table derives the split from both (tile
+run 07, die run 12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Tile slack at 30%
+     - Worst flat slack, tile
+     - Split
+   * - ``rst_n``
+     - 4.2 ps
+     - +43.6 ps, ``u_tile3``
+     - 30%, because the tile needs the rest to reset every unit. The top
+       meets it with a reset register of its own at each tile's notch.
+   * - ``fig_valid``
+     - 273.6 ps
+     - +18.4 ps, ``u_tile3``
+     - 30% in the tile's constraints. The top uses most of the tile's slack
+       on the east column.
+   * - ``fig_data``
+     - 397.3 ps
+     - -1.5 ps, ``u_tile7``
+     - 30% in the tile's constraints. The broadcast register in the west
+       quarter drives all eight tiles, so the top's side to the east column
+       takes about 660 ps. No split can cover that together with
+       ``fig_valid``, and the cause is left open (see the die's records).
+   * - ``pix_ready``
+     - 136.3 ps
+     - +84.8 ps, ``u_tile4``
+     - 30%
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - 438.7 ps (``scan_in``)
+     - +356.5 ps, ``u_tile1/scan_in``
+     - 30%
+   * - outputs (``fig_ready``, ``pix_*``, ``scan_out``)
+     - 377.5 to 482.4 ps
+     - +133.2 ps, ``u_tile7/fig_ready``
+     - 30%
+
+The tile's data inputs are driven by a ``BUFx4`` through 9 fF of notch wire
+in its constraints (a 32 ps edge at SS), and its views limit the edge at
+each data input to 40 ps.
 
 
 Scan

@@ -20,3 +20,9 @@ die-08,rast_top,signoff,11.4,0,-4.8,0,0,1465.2,9665,,first die sign-off before E
 die-09,rast_top,flat,-39.5,-1059.7,-4.7,,,,,,flat func timing of the routed die with parasitics on every tile (each read_spef -corner had replaced the last); tile and top registers within 6 ps; setup misses into u_tile3 and u_tile7 from view input arcs that assume a sharp edge
 tile-06,rast_tile,streams,,,,,,,,,four further legal peak streams on the finished netlist; peak_windows 23.16 mW a tile at typical, 8.4% above the workload run; workload run 20.15 mW against signoff's 20.10 mW
 die-10,rast_top,eco,12.0,0,8.3,0,0,1471.6,9737,,ECO: leaf clock buffer moved to its registers; slew and hold repair; reroute 80 min; sign-off after ECO: timing clocks gatesim drc lvs pass; 9 slew pins open; levels failed on kit cells doubled in the die GDS (stream fixed)
+tile-07,rast_tile,signoff,4.4,0,6.9,0,0,3997.8,27095,51.2,run 04's database judged again: data inputs driven through 9 fF of notch wire; views keep the data inputs' driver with a 40 ps limit; scan_en live in shift; SIGNOFF PASS 27 checks; capture check catches the test_mode mutants
+die-12,rast_top,place,33.1,0,-7.5,,,,9713,,reset register for each tile at its notch; scan inputs registered twice in the RTL; slew repaired 20% inside the limits again after timing repair; ideal clocks
+die-12,rast_top,cts,-17.4,-59.6,9.9,,,,12775,,worst packet_data; a copy of the reset register for each column had missed by 3.1 ps into u_tile3 and one register for all tiles by 148.2 ps
+die-12,rast_top,route,4.9,0,-6.8,0,0,,13284,,global route -35.1 ps then -5.9 ps after repair; detailed route 108 min to 0 markers; flow extraction
+die-12,rast_top,signoff,4.9,0,-6.8,0,0,,13284,,before any ECO: equiv and rtl pass with every tile input; hold -6.8 ps at 2 scan hops; 128 slew pins (112 tile inputs over 40 ps); power 169 mW; drop 0.96%
+die-12,rast_top,flat,-1.5,-1.5,-6.8,,,,,,flat setup -1.5 ps into u_tile7 from the west broadcast register; rst_n through every tile +43.6 ps or more; shift passes (hold +0.6 ps at FF)

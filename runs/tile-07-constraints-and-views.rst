@@ -14,12 +14,12 @@ What changed
   about 50 um that the top's last repeater drives into the notch (top cells stay
   out of the notch). The edge at the pin is 31 to 32 ps at SS, against 12 ps
   from a bare ``BUFx4``.
-- The Liberty views keep that driver on every data input and leave only the
+- The Liberty views keep the ``BUFx4`` on every data input and leave only the
   clock port's out, since ``write_timing_model`` would count the clock driver
-  into every arc. Each data input carries ``max_transition : 40``, so the die
-  must deliver the edge that the tile was judged with. Between 32 and 40 ps the
-  tile's input arcs move by less than 2 ps (the setup arc at ``rst_n`` is
-  343.2 ps with a sharp edge, 347.5 ps with the new driver).
+  into every arc. Each data input carries ``max_transition : 40``. The setup
+  arc at ``rst_n`` is 343.2 ps with a sharp edge and 347.5 ps with the driver,
+  the same with or without the 9 fF, so the views rest on the bare driver's
+  edge of about 12 ps (die run 12 measures what that costs).
 - In ``shift`` only ``test_mode`` is held. ``scan_en`` is timed from its port
   to every SE pin at the 10 ns shift clock.
 - The outline stands in the locked limits as a goal (``die_area_um2`` at most

@@ -19,9 +19,15 @@ foreach corner $::env(TIMING_CORNERS) {
     incr read
   }
 }
+# Read the extraction back as SPEF. On the same die the resizer found no slew violation on wires
+# from extract_parasitics and 392 on wires read from SPEF. One set of RC rules serves every corner.
 if {$read < [llength $::env(TIMING_CORNERS)]} {
   puts "eco: no sign-off parasitics for every corner, extracting"
   extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+  write_spef $build/6_eco_before.spef
+  foreach corner $::env(TIMING_CORNERS) {
+    read_spef -corner $corner $build/6_eco_before.spef
+  }
 }
 report_stage_timing 6_eco_before
 
@@ -38,6 +44,7 @@ global_route -start_incremental
 if {[info procs eco_block_repairs] ne ""} {
   eco_block_repairs
 }
+
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 
@@ -94,7 +101,10 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets unrouted"
 global_connect
-global_route -end_incremental
+
+# Leave what the global router cannot spread to detailed routing, which has the free tracks of the
+# routed design to work with
+global_route -end_incremental -allow_congestion
 
 # Route in detail. The router can stop on a pin that has lost its access point (DRT-1231), also
 # on a net that was not touched: unroute that pin's net and route again. If that does not serve,

@@ -38,8 +38,7 @@ HOLD_MARGIN_PS = 10
 IR_POWER_MW = 30
 
 # Views, from the finished database with its extracted parasitics
-# The views take each data input's setup and hold with the constraints' edge, a BUFx4 through 9 fF
-# of notch wire (32 ps at SS). The parent must keep the edge within 40 ps, which moves them by at
-# most 2 ps.
+# The views keep each data input's BUFx4 and limit its edge to 40 ps. Their arcs came out the same
+# with and without the constraints' 9 fF of notch wire, so they rest on the bare driver's edge.
 VIEWS_FROM = 6_final
 VIEW_INPUT_SLEW_PS = 40

@@ -8,45 +8,44 @@ each pixel to 4-bit gray, and the top gathers 32 gray pixels a cycle onto a 128-
 the blanking drivers. The die is built in ASAP7 at 1.1 GHz: eight copies of the L-shaped tile
 `rast_tile` in two mirrored rows, and the top `rast_top` in the spine between them.
 
-![The finished die, M1 to M6: eight L-shaped tiles in two mirrored rows, the top's wires entering each notch from the spine](runs/die-08.png)
+![The finished die of run 12, M1 to M6: eight L-shaped tiles in two mirrored rows, the top's wires entering each notch from the spine](runs/die-12.png)
 
 The die is **not signed off**. The tile `rast_tile` passes its whole sign-off run (SIGNOFF PASS,
-27 checks, on this pass's build at the RTL of commit `ba6b7d6`). The die `rast_top` is routed,
-repaired by its ECO and streamed to GDS with the eight tiles in it (die runs 08 and 10). Its
-sign-off run after the ECO passes timing, clocks, routing, LVS, power, drop and the gate-level
-runs, and leaves 9 slew pins and 16 tile scan inputs open. It failed the levels check, because
-the die's GDS stream had added the kit's cells a second time inside the tile; the stream is fixed
-and the GDS streamed again, but no sign-off run has judged the new GDS yet, and the die has no
-recorded sign-off row (die run 10). Flat timing across both
-levels misses setup by 39.5 ps on paths into the two east tiles (die run 09). The flat drop at
-1.25 times the peak power is 1.58% (die run 11). Layout figures below come from the build of
-commit `6a10a11`, testbench figures from commit `ba6b7d6`.
+27 checks, tile run 07). The die `rast_top` was built again with a reset register at each tile,
+scan input registers in the RTL and tile views that keep the data inputs' driver (die run 12).
+Its sign-off before any ECO passes equivalence and the RTL check with every tile input, timing
+setup, clocks, routing, LVS, power, drop and the gate-level runs, and fails hold by 6.8 ps at two
+scan hops, with 128 pins over a slew limit. Flat timing across both levels misses setup by 1.5 ps
+on one path into `u_tile7` and hold by the same 6.8 ps (from -39.5 ps on 30 paths in die run 09).
+The die's ECO was corrected and has not been judged on this die. Layout figures below come from
+the build of commit `e89473b` with the flow of this commit, the testbench figures from this commit.
 
-The RTL was frozen at commit `374bcae`. One change followed, for a reason from a report: the
-die's gate-level runs fired the tile's assertions before the die's reset chain had reached the
-tiles, so the tile's assertions now judge only after a reset (commits `abcfe4c` and `ba6b7d6`).
-The synthesised netlists did not change. The testbench covers 100% of the RTL's lines and branches.
+The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
+(commits `abcfe4c` and `ba6b7d6`), and the top gained a reset register for each tile and two scan
+input registers for each die chain (die run 12, design review rows R12 to R14). The testbench
+covers 100% of the RTL's lines and branches.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, tile | 909 ps at SS 0.63 V 100 C, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +23.4 ps (SS), hold +6.9 ps (FF), both modes, extracted | signoff, tile run 04 and this pass |
-| Clock, die | as above | setup and hold met in both modes after the ECO (flow: setup +11.4 ps SS, hold +10.0 ps FF); before it hold -4.8 ps at 3 endpoints | signoff, die runs 08 and 10 |
-| Clock, flat across both levels | as above | setup -39.5 ps (SS) on 30 paths into the east tiles; hold +14.2 ps (SS), -4.7 ps (FF, before ECO) | die run 09 |
+| Clock, tile | 909 ps at SS 0.63 V 100 C, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +4.4 ps (SS, `rst_n` through 9 fF of notch wire), hold +6.9 ps (FF), both modes, extracted | signoff, tile run 07 |
+| Clock, die | as above | setup met; hold -6.8 ps (FF) at 2 scan hops before any ECO | signoff, die run 12 |
+| Clock, flat across both levels | as above | setup -1.5 ps (SS) on 1 path into `u_tile7`; hold -6.8 ps (FF, the die's scan hop); `shift` passes | `make check-flat-timing`, die run 12 |
 | Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload` |
 | Close to last gray pixel | at most 20 cycles | 18 | testbench `+test=workload` |
-| Figure input, pixel output delay | 500 ps, 455 ps | met in the die's sign-off (port budgets from the mean clock arrival, port skew 23 ps) | signoff, die run 08 |
+| Figure input, pixel output delay | 500 ps, 455 ps | met in the die's sign-off (port budgets from the mean clock arrival) | signoff, die run 12 |
 | Tile utilization | 52% | 51.2% routed over the L | `make check-floorplan-final` |
-| Channels between tiles | at most 10 um | 2.352 um (tile pitch 123.84 um) | `make check-die-final` |
-| SLVT share per level | at most 35% of instances | tile 0.92%, top 3.15% | `make check-vt` |
-| Static IR drop, tile share at 1.0 x | 0.8% | 0.30% (20.1 mW) | signoff, tile run 04 and this pass |
-| Static IR drop, top share at 1.0 x | 1.6% | 0.96% from the bumps to the tile pins | signoff, die run 08 |
-| Static IR drop at 1.25 x peak power, flat | at most 3% per rail | VDD 1.58%, VSS 1.22% (241 mW, bumps only) | `make check-flat-ir`, die run 11 |
+| Channels between tiles | at most 10 um | 2.352 um (tile pitch 123.84 um) | `make check-die-final`, die run 12 |
+| Scan chains, die | 16, balanced within 1% | 2,374 to 2,375 flops (0.04% apart), every chain shifts | `make check-scan-top`, die run 12 |
+| SLVT share per level | at most 35% of instances | tile 0.92%, top 4.80% (8.32% of its logic cells) | `make check-vt`, tile run 07, die run 12 |
+| Static IR drop, tile share at 1.0 x | 0.8% | 0.30% (20.1 mW) | signoff, tile run 07 |
+| Static IR drop, top share at 1.0 x | 1.6% | 0.96% VDD, 0.95% VSS from the bumps to the tile pins (169 mW) | signoff, die run 12 |
+| Static IR drop at 1.25 x peak power, flat | at most 3% per rail | VDD 1.58%, VSS 1.22% (241 mW, bumps only), on the die of run 08 | `make check-flat-ir`, die run 11 |
 | Peak workload power per tile | reported from extracted netlist activity | 23.16 mW (`peak_windows`, typical corner); 20.1 mW on the testbench's workload run | tile run 06; signoff |
 | Tile size | 26,000 instances (estimate) | 26,428 cells after synthesis, 27,095 placed | tile run 04 |
-| Top size | 16,000 instances (estimate) | 6,238 cells after synthesis, 9,665 placed (with clock and hold buffers) | die run 08 |
-| Die | about 224,000 instances placed | 226,425 (8 x 27,095 + 9,665), taps and fill aside | die run 08 |
+| Top size | 16,000 instances (estimate) | 13,284 placed with its repeaters, clock and hold buffers | die run 12 |
+| Die | about 224,000 instances placed | 230,044 (8 x 27,095 + 13,284), taps and fill aside | die run 12 |
 
 ## Using the repository
 
@@ -96,20 +95,24 @@ with pytest and docutils. The kit is ASAP7 as installed with OpenROAD-flow-scrip
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Flat timing misses setup by 39.5 ps at SS on 30 paths into the east tiles `u_tile3` and
-  `u_tile7` (die run 09). The tile's views are written without port drivers, so their input arcs
-  assume a sharp edge, and the die's repair saw slack that the flat design lacks. The next step
-  is views with the data inputs' driver kept (only the clock port's left out) and the die built
-  again on them.
-- After the die's ECO, 9 pins still exceed the 320 ps slew limit at SS (worst 346.4 ps, from 111
-  before it). A second ECO round has not been run.
-- Sixteen tile scan inputs differ from the RTL in signoff's equivalence and RTL checks, because
-  the die's chains run through the top's segments into the tiles as the specification orders
-  them, and signoff's `[[inserted]]` table takes only ports of the die. This is listed as a
-  `tool:` row, and the scan shift simulation of the die stands in.
-- The die's sign-off must run again with `--record` on the GDS streamed with the fixed merge,
-  for the levels check and the die's row in `runs/signoff.csv`.
-- The die's scan shift simulation on the final netlist (`make check-scan-top`) was started but
-  had not ended at this commit; its last pass was on the placed die.
-- The top has 9,665 of its own instances against the plan's estimate of 16,000; nothing is added
+- The die's hold misses by 6.8 ps and 6.5 ps at FF on two scan hops into `scan_in_q[8]` and
+  `scan_in_q[9]`, and 128 pins exceed a slew limit at SS: 112 tile inputs over the views' 40 ps
+  (worst 53.5 ps), where the router's detours into the notch add wire that placement and global
+  routing did not see, and 16 kit pins over 320 ps (worst 343.5 ps). The ECO that repairs both
+  failed on this die in global routing, and its slew repair had found nothing on the wires that it
+  extracted itself. Both faults are corrected in `flow/lib/eco.tcl`, and the corrected ECO has not
+  been judged (die run 12).
+- Flat timing misses setup by 1.5 ps on one path: the broadcast register in the west quarter drives
+  all eight tiles, and its path to `u_tile7` takes about 660 ps through 16 repeaters (die run 12). A
+  copy of the broadcast stage for each tile column, or better repeaters on the spine, is the next
+  step. The tile's views rest on the bare driver's edge, so the die's timing on them reads up to
+  8.5 ps better than flat timing at the east tiles.
+- The top's 1,879 hold buffers sit mostly on input ports and gated functional hops, not on scan
+  hops. Driving each tile's clock from its tap and sharing the delay of each tap's branches would
+  remove several hundred (die run 10, hold buffers). Neither is built.
+- `make signoff` has not yet been run from a clean checkout with this flow, so no run of record
+  exists. The tile's database is that of tile run 04, judged again under the new constraints
+  (tile run 07). The flat drop and the peak streams were measured on the die of run 08 and the
+  tile of run 06.
+- The top has 13,284 of its own instances against the plan's estimate of 16,000; nothing is added
   to reach an estimate.
