@@ -120,6 +120,49 @@ period on the top's side. The die's sign-off on the views gives the same path
 +7.0 ps, and the 8.5 ps between the two is the tile's input buffer behind the
 slower routed edge.
 
+Views against flat timing
+-------------------------
+
+``make flat-timing-views`` times the same die with the tile's views in place of
+its netlist and parasitics, and prints the worst slack through each tile's port
+groups, as ``make check-flat-timing`` does for the flat design. The views read
+better than flat timing on every group, in setup and in hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group (``func``)
+     - Flat less views, setup at SS
+     - Flat less views, hold at FF
+     - Worst flat setup (views)
+   * - ``rst_n``
+     - -22.2 to -27.6 ps
+     - -7.7 to -11.3 ps
+     - +43.6 ps (+69.6 ps), ``u_tile3``
+   * - ``fig_valid``
+     - -11.5 to -17.5 ps
+     - -8.8 to -11.2 ps
+     - +18.4 ps (+35.1 ps), ``u_tile3``
+   * - ``fig_data``
+     - -5.4 to -10.3 ps
+     - -8.7 to -10.6 ps
+     - -1.5 ps (+7.0 ps), ``u_tile7``
+   * - ``pix_ready``
+     - -16.6 to -25.1 ps
+     - -8.0 to -13.0 ps
+     - +84.8 ps (+101.4 ps), ``u_tile4``
+   * - outputs (``fig_ready``, ``pix_*``)
+     - -13.1 to -13.5 ps
+     - -4.9 to -8.1 ps
+     - +133.2 ps (+146.4 ps), ``u_tile7/fig_ready``
+
+The outputs, whose edge the top does not set, still differ by 13 ps. That part
+is the 5% derate on the tile's own clock tree (about 200 ps at SS), which flat
+timing applies to the tile's clock path and the views' single-valued arcs do
+not carry. The inputs add the tile's input buffer behind the slower routed
+edge. The views therefore do not agree with flat timing within a few ps, and
+the die's repair margins of 10 ps do not cover the difference.
+
 Why the ECO missed slew
 -----------------------
 

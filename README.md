@@ -57,17 +57,18 @@ the tile through global placement with the flow's checks and the floorplan check
 
 | Command | What it does |
 |---|---|
-| `make bench` | builds the testbench in Verilator and runs its twelve runs |
+| `make bench` | builds the testbench in Verilator and runs its twelve runs (the reset run ends with a capture check) |
 | `make cases` | writes the testbench's stimulus and expected files from the reference model |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `finish`, `views` | one flow stage, `BLOCK=rast_tile` or `BLOCK=rast_top`, into `build/BLOCK/` |
 | `make ci-tile` | the tile through placement with the flow's checks |
 | `make eco BLOCK=rast_top` | the die's ECO on its finished database (`flow/rast_top/eco.tcl`), once for each finished database |
 | `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below; outside CI, several hours |
-| `make check-scan-tile`, `check-scan-top` | scan shift simulation through every chain of the finished netlist |
+| `make check-scan-tile`, `check-scan-top` | scan shift simulation (Verilator) through every chain of the finished netlist, flop by flop |
 | `make check-xprop` | four-state reset simulation (Icarus) of the RTL and the netlists |
 | `make check-vt-tile`, `check-vt-top` | SLVT share of each level |
 | `make check-floorplan-final`, `check-die-final` | utilization over the L, pins, chains, channels and grid of the finished levels |
 | `make check-flat-timing` | flat timing of the die with each tile's own netlist and parasitics, both modes, slow and fast |
+| `make flat-timing-views` | the same timing with the tile's views in place of its netlist, to compare the slack through each tile's port groups |
 | `make check-peak-streams` | tile power of each legal peak stream from the finished netlist's activity |
 | `make check-flat-ir-tile`, `check-flat-ir` | static drop of the tile alone (against signoff's figure), then of the whole die at 1.25 times the peak power from the bumps, with maps |
 | `make handoff` | the hand-off views in `build/handoff/`: tile LEF, Liberty for each corner, netlists, SPEF, GDS and SDC |
@@ -105,8 +106,9 @@ Every open item stands in `signoff/pending` with its figure.
 - Flat timing misses setup by 1.5 ps on one path: the broadcast register in the west quarter drives
   all eight tiles, and its path to `u_tile7` takes about 660 ps through 16 repeaters (die run 12). A
   copy of the broadcast stage for each tile column, or better repeaters on the spine, is the next
-  step. The tile's views rest on the bare driver's edge, so the die's timing on them reads up to
-  8.5 ps better than flat timing at the east tiles.
+  step. The tile's views read 5 to 28 ps better than flat timing in setup and 5 to 17 ps in hold
+  on every port group, mostly the derate on the tile's own clock tree that their single-valued arcs
+  do not carry, so the die's repair margins of 10 ps do not cover them (`make flat-timing-views`).
 - The top's 1,879 hold buffers sit mostly on input ports and gated functional hops, not on scan
   hops. Driving each tile's clock from its tap and sharing the delay of each tap's branches would
   remove several hundred (die run 10, hold buffers). Neither is built.
