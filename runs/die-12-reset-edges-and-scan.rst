@@ -179,6 +179,15 @@ now writes its own extraction to SPEF and reads it back. That trial also
 stopped in global routing (``GRT-0116``), so the ECO now lets the detailed
 router resolve what the incremental global route leaves congested.
 
+Grid pictures
+-------------
+
+``make handoff`` drew each level's grid from the finished databases:
+``runs/tile-07-grid.png`` (the tile's M5 and M6 straps, with the notch) and
+``runs/die-12-grid.png`` (the die's M7 to M9 with the 15 VDD and 15 VSS bump
+pads over the tile outlines). Its tables give the die's M7 straps 0.544 um
+wide at a pitch of 2.064 um and the M8 straps 2 um wide at 6 um.
+
 Not run or not closed
 ---------------------
 

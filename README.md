@@ -71,7 +71,7 @@ the tile through global placement with the flow's checks and the floorplan check
 | `make flat-timing-views` | the same timing with the tile's views in place of its netlist, to compare the slack through each tile's port groups |
 | `make check-peak-streams` | tile power of each legal peak stream from the finished netlist's activity |
 | `make check-flat-ir-tile`, `check-flat-ir` | static drop of the tile alone (against signoff's figure), then of the whole die at 1.25 times the peak power from the bumps, with maps |
-| `make handoff` | the hand-off views in `build/handoff/`: tile LEF, Liberty for each corner, netlists, SPEF, GDS and SDC |
+| `make handoff` | gathers, without rebuilding, the hand-off in `build/handoff/`: tile LEF and Liberty for each corner, netlists, SPEF, GDS, SDC, the peak streams and drop maps, each level's grid table and picture, the Vt mix, and a manifest with the run that judged each file |
 
 A stage runs again only when the content of its inputs or settings changes. `build/` may be a
 link to a cache folder.
