@@ -17,8 +17,9 @@ Its sign-off before any ECO passes equivalence and the RTL check with every tile
 setup, clocks, routing, LVS, power, drop and the gate-level runs, and fails hold by 6.8 ps at two
 scan hops, with 128 pins over a slew limit. Flat timing across both levels misses setup by 1.5 ps
 on one path into `u_tile7` and hold by the same 6.8 ps (from -39.5 ps on 30 paths in die run 09).
-The die's ECO was corrected and has not been judged on this die. Layout figures below come from
-the build of commit `e89473b` with the flow of this commit, the testbench figures from this commit.
+The die's ECO was corrected and has not been judged on this die. The die's figures below come from
+its build at commit `3afb4ff` (die run 12), the tile's from the database of tile run 04 judged
+again at that commit (tile run 07), and the testbench figures from this commit.
 
 The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
 (commits `abcfe4c` and `ba6b7d6`), and the top gained a reset register for each tile and two scan
@@ -30,7 +31,7 @@ covers 100% of the RTL's lines and branches.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock, tile | 909 ps at SS 0.63 V 100 C, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +4.4 ps (SS, `rst_n` through 9 fF of notch wire), hold +6.9 ps (FF), both modes, extracted | signoff, tile run 07 |
-| Clock, die | as above | setup met; hold -6.8 ps (FF) at 2 scan hops before any ECO | signoff, die run 12 |
+| Clock, die | as above | setup +7.0 ps (SS); hold -6.8 ps (FF) at 2 scan hops before any ECO | signoff, die run 12 |
 | Clock, flat across both levels | as above | setup -1.5 ps (SS) on 1 path into `u_tile7`; hold -6.8 ps (FF, the die's scan hop); `shift` passes | `make check-flat-timing`, die run 12 |
 | Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload` |
 | Close to last gray pixel | at most 20 cycles | 18 | testbench `+test=workload` |
