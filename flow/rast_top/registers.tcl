@@ -7,8 +7,10 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Register behind a net, through buffers and inverters only
-proc register_behind {net} {
+# Buffers and inverters behind a net, nearest first, and the register behind them, or "" for the
+# register where the walk ends on anything else
+proc trace_back {net} {
+  set cells {}
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -17,38 +19,19 @@ proc register_behind {net} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      break
     }
     set master [[$driver getMaster] getName]
     if {[regexp {^(DFF|SDF)} $master]} {
-      return $driver
+      return [list $cells $driver]
     }
     if {![regexp {^(BUF|HB|INV)} $master]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# Buffers and inverters between a register and a tile pin
-proc cells_between {pin} {
-  set cells {}
-  set net [$pin getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
-      return $cells
+      break
     }
     lappend cells $driver
     set net [[$driver findITerm A] getNet]
   }
-  return $cells
+  return [list $cells ""]
 }
 
 # Group the tiles' reset pins by their register
@@ -58,11 +41,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm rst_n]
-  set register [register_behind [$pin getNet]]
+  lassign [trace_back [$pin getNet]] cells register
   if {$register eq ""} {
     error "registers: [$inst getName]/rst_n is not driven by a register"
   }
-  dict lappend pins_by_register $register $pin
+  dict lappend pins_by_register $register [list $pin $cells]
 }
 
 # Move each register to the spine edge of its tile, level with the pin
@@ -72,7 +55,7 @@ dict for {register pins} $pins_by_register {
   if {[llength $pins] != 1} {
     error "registers: [$register getName] drives the reset of [llength $pins] tiles"
   }
-  set pin [lindex $pins 0]
+  lassign [lindex $pins 0] pin cells
   set tile [[$pin getInst] getBBox]
   lassign [$pin getAvgXY] found x pin_y
   if {[$tile yMax] < $die_middle} {
@@ -83,7 +66,6 @@ dict for {register pins} $pins_by_register {
   $register setLocation $x $y
 
   # Move the output inverter with it, since placement left it between the old place and the pin
-  set cells [cells_between $pin]
   foreach cell $cells {
     $cell setLocation $x $y
   }
