@@ -177,7 +177,11 @@ because no sign-off run had left any, found no slew violation at all::
 With sign-off's SPEF read, the same repair on the same die found 392. The ECO
 now writes its own extraction to SPEF and reads it back. That trial also
 stopped in global routing (``GRT-0116``), so the ECO now lets the detailed
-router resolve what the incremental global route leaves congested.
+router resolve what the incremental global route leaves congested. A second
+trial on a copy of the die, with sign-off's SPEF and that change, passed global
+routing after inserting 395 buffers for slew and 68 for hold (486 cells new,
+resized or moved, 5,883 nets unrouted). Its detailed route had not finished
+at this commit, and nothing of it is judged.
 
 Grid pictures
 -------------

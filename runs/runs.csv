@@ -26,3 +26,5 @@ die-12,rast_top,cts,-17.4,-59.6,9.9,,,,12775,,worst packet_data; a copy of the r
 die-12,rast_top,route,4.9,0,-6.8,0,0,,13284,,global route -35.1 ps then -5.9 ps after repair; detailed route 108 min to 0 markers; flow extraction
 die-12,rast_top,signoff,4.9,0,-6.8,0,0,,13284,,before any ECO: equiv and rtl pass with every tile input; hold -6.8 ps at 2 scan hops; 128 slew pins (112 tile inputs over 40 ps); power 169 mW; drop 0.96%
 die-12,rast_top,flat,-1.5,-1.5,-6.8,,,,,,flat setup -1.5 ps into u_tile7 from the west broadcast register; rst_n through every tile +43.6 ps or more; shift passes (hold +0.6 ps at FF)
+die-12,rast_top,eco,4.9,0,-6.8,,,,,,trial ECO with its own extraction: slew repair found nothing (wire-load models); stopped in incremental global route with GRT-0116
+die-12,rast_top,eco,,,,,,,,,second trial on a copy with sign-off's SPEF and -allow_congestion: 395 slew and 68 hold buffers; detailed route not finished at this commit; not judged

@@ -18,8 +18,9 @@ setup, clocks, routing, LVS, power, drop and the gate-level runs, and fails hold
 scan hops, with 128 pins over a slew limit. Flat timing across both levels misses setup by 1.5 ps
 on one path into `u_tile7` and hold by the same 6.8 ps (from -39.5 ps on 30 paths in die run 09).
 The die's ECO was corrected and has not been judged on this die. The die's figures below come from
-its build at commit `3afb4ff` (die run 12), the tile's from the database of tile run 04 judged
-again at that commit (tile run 07), and the testbench figures from this commit.
+its build at commit `3afb4ff` (die run 12), the tile's from the database of tile run 04 (built at
+`581a941`) judged again at that commit (tile run 07), the flat drop and the peak streams from the build of commit
+`6a10a11` (die run 11, tile run 06), and the testbench figures from this commit.
 
 The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
 (commits `abcfe4c` and `ba6b7d6`), and the top gained a reset register for each tile and two scan
@@ -33,17 +34,17 @@ covers 100% of the RTL's lines and branches.
 | Clock, tile | 909 ps at SS 0.63 V 100 C, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +4.4 ps (SS, `rst_n` through 9 fF of notch wire), hold +6.9 ps (FF), both modes, extracted | signoff, tile run 07 |
 | Clock, die | as above | setup +7.0 ps (SS); hold -6.8 ps (FF) at 2 scan hops before any ECO | signoff, die run 12 |
 | Clock, flat across both levels | as above | setup -1.5 ps (SS) on 1 path into `u_tile7`; hold -6.8 ps (FF, the die's scan hop); `shift` passes | `make check-flat-timing`, die run 12 |
-| Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload` |
-| Close to last gray pixel | at most 20 cycles | 18 | testbench `+test=workload` |
+| Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload`, die run 12 sign-off (bench) |
+| Close to last gray pixel | at most 20 cycles | 18 | testbench `+test=workload`, die run 12 sign-off (bench) |
 | Figure input, pixel output delay | 500 ps, 455 ps | met in the die's sign-off (port budgets from the mean clock arrival) | signoff, die run 12 |
-| Tile utilization | 52% | 51.2% routed over the L | `make check-floorplan-final` |
+| Tile utilization | 52% | 51.2% routed over the L | `make check-floorplan-final`, tile run 04 |
 | Channels between tiles | at most 10 um | 2.352 um (tile pitch 123.84 um) | `make check-die-final`, die run 12 |
 | Scan chains, die | 16, balanced within 1% | 2,374 to 2,375 flops (0.04% apart), every chain shifts | `make check-scan-top`, die run 12 |
 | SLVT share per level | at most 35% of instances | tile 0.92%, top 4.80% (8.32% of its logic cells) | `make check-vt`, tile run 07, die run 12 |
 | Static IR drop, tile share at 1.0 x | 0.8% | 0.30% (20.1 mW) | signoff, tile run 07 |
 | Static IR drop, top share at 1.0 x | 1.6% | 0.96% VDD, 0.95% VSS from the bumps to the tile pins (169 mW) | signoff, die run 12 |
-| Static IR drop at 1.25 x peak power, flat | at most 3% per rail | VDD 1.58%, VSS 1.22% (241 mW, bumps only), on the die of run 08 | `make check-flat-ir`, die run 11 |
-| Peak workload power per tile | reported from extracted netlist activity | 23.16 mW (`peak_windows`, typical corner); 20.1 mW on the testbench's workload run | tile run 06; signoff |
+| Static IR drop at 1.25 x peak power, flat | at most 3% per rail | VDD 1.58%, VSS 1.22% (241 mW, bumps only), on the die of run 08 | `make check-flat-ir`, die run 11 (build of `6a10a11`) |
+| Peak workload power per tile | reported from extracted netlist activity | 23.16 mW (`peak_windows`, typical corner); 20.1 mW on the testbench's workload run | tile run 06 (build of `6a10a11`); signoff, tile run 07 |
 | Tile size | 26,000 instances (estimate) | 26,428 cells after synthesis, 27,095 placed | tile run 04 |
 | Top size | 16,000 instances (estimate) | 13,284 placed with its repeaters, clock and hold buffers | die run 12 |
 | Die | about 224,000 instances placed | 230,044 (8 x 27,095 + 13,284), taps and fill aside | die run 12 |
