@@ -8,26 +8,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
-# Read sign-off's extracted parasitics where a run left them, else extract here
-set parasitics build/signoff/$design/parasitics
-set corner_names {slow SS typical TT fast FF}
-set read 0
+# Extract, write the SPEF and read it back for each corner. On the same die the resizer found no
+# slew violation on wires from extract_parasitics and 392 on the same wires read from SPEF, which is
+# what sign-off reads. One set of RC rules serves every corner.
+extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+write_spef $build/6_eco_before.spef
 foreach corner $::env(TIMING_CORNERS) {
-  set spef $parasitics/[dict get $corner_names $corner].spef
-  if {[file exists $spef]} {
-    read_spef -corner $corner $spef
-    incr read
-  }
-}
-# Read the extraction back as SPEF. On the same die the resizer found no slew violation on wires
-# from extract_parasitics and 392 on wires read from SPEF. One set of RC rules serves every corner.
-if {$read < [llength $::env(TIMING_CORNERS)]} {
-  puts "eco: no sign-off parasitics for every corner, extracting"
-  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-  write_spef $build/6_eco_before.spef
-  foreach corner $::env(TIMING_CORNERS) {
-    read_spef -corner $corner $build/6_eco_before.spef
-  }
+  read_spef -corner $corner $build/6_eco_before.spef
 }
 report_stage_timing 6_eco_before
 
