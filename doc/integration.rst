@@ -404,14 +404,20 @@ run 08).
 If you place the tile itself, note that its Liberty views keep the data
 inputs' driver, a ``BUFx4``, and carry a ``max_transition`` of 40 ps on
 every data input. You must deliver an edge of at most 40 ps at each tile
-input. The views' setup and hold values rest on the bare driver's edge of
-about 12 ps, while the tile's own sign-off drove its inputs through 9 fF of
-wire (32 ps), so with a 40 to 50 ps edge the views read up to 8.5 ps better
-than flat timing (die run 12). The clock port's driver is left out of the views, because the
-tool that writes them would count it into every arc. The earlier views
-assumed a sharp edge at every input, and the flat timing of the die built on
-them missed setup by 39.5 ps on paths into the east tiles, where long spine
-wires slowed the edge (die run 09). The tile needs the rest of the cycle
+input. The clock port's driver is left out of the views, because the tool
+that writes them would count it into every arc.
+
+The tool also writes the views without the 5% on-chip variation, so each
+view adds it back, port by port. Every data input's setup and hold check
+carries the difference between the worst slack from that input with the
+derates and without them (up to 61 ps at SS, on ``scan_en``). An output's
+clock-to-output table serves setup and hold at the parent alike, so it
+carries the early derate, which suits hold. On the die of run 12 the views
+then read 4 to 13 ps worse than flat timing in setup and at most 5 ps
+better in hold on every input group, and at most 5 ps worse in hold on the
+outputs. On the outputs they read 26 to 33 ps better than flat timing in
+setup, so keep at least that much setup margin on paths from a tile output
+(the die has 133 ps). The tile needs the rest of the cycle
 behind ``rst_n``, which resets every unit, so drive each tile's ``rst_n``
 from a register of its own beside the notch (tile run 07).
 

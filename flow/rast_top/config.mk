@@ -2,6 +2,9 @@
 
 # Design
 DESIGN_TOP = rast_top
+
+# The die runs after the tile is finished, alone on the machine, so it takes more threads
+THREADS = 12
 RTL_FILES = rtl/rast_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 FLOW_SDC = constraints/rast_top_flow.sdc
 MACROS = rast_tile
