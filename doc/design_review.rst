@@ -2,14 +2,15 @@
 Homburg-RAST design review
 ==========================
 
-The plan was reviewed before any design work, from the requirements and the
-plan alone. Each row is a fault shown with a failing case, and the plan and
-the specification carry each fix. Rows R8 to R10 come from a second reading
-of the plan. Rows R12 to R14 come from a review of the change to the die's
-reset distribution and scan inputs after RTL freeze, which worked the
-latency table, a one-cycle reset pulse in mid-traffic, an access in the
-first cycle after reset and the reset depth of every unit cycle by cycle. The results of the covering tests and runs are recorded in
-runs/.
+The specification was reviewed before any design work, with only the
+requirements and the specification as input. Each row is a fault shown with a
+failing case, and the specification carries each fix. Rows R8 to R10 come from
+a second reading of the specification. Rows R12 to R14 come from a review of
+the change to the die's reset distribution and scan inputs after RTL freeze.
+That review worked through the latency table, a one-cycle reset pulse in
+mid-traffic, an access in the first cycle after reset and the reset depth of
+every unit, cycle by cycle. The results of the covering tests and runs are
+recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ runs/.
      - high
      - Only the intake stalls. It admits a close at least four cycles after
        the previous one and with one window of queue entries reserved, and
-       reads of a started window never stop.
+       reads of a started window do not stop.
      - Testbench runs with back-to-back one-figure windows, a bare close
        right after a close-flagged figure, and ``pix_ready`` dropped in
        mid-window. The workload run must still show 32 pixels a cycle.
@@ -135,11 +136,11 @@ runs/.
        against 633.2 ps), and flat setup misses by 1.5 ps on one path into
        ``u_tile7`` (open).
    * - R11
-     - The plan puts every tile pin on a notch edge, inside the tile's
+     - The specification puts every tile pin on a notch edge, inside the tile's
        bounding box. In the first abstract each pin's opening in the
        obstruction was two spacings (48 nm) wide. The router takes the
-       obstruction as wide metal, which wants 72 nm to a wire on M4 and M5,
-       so every access path to a tile pin broke that rule and pin access
+       obstruction as wide metal, which wants 72 nm to a wire on M4 and M5.
+       Every access path to a tile pin broke that rule, and pin access
        failed on the first pin it tried (``DRT-0073`` on ``u_tile0/clk``).
      - high
      - The abstract opens four spacings (96 nm) round each pin, which still
@@ -154,10 +155,10 @@ runs/.
        repeaters and sharp edges the die misses setup into ``u_tile3`` by
        148.2 ps after its clock tree (die run 12, first pass).
      - high
-     - Each tile gets its own copy of the last reset register, loaded from
-       the middle register beside the top's own copy and placed in the spine
-       at the mouth of the tile's notch. Every unit and tile still sees the
-       pin through three registers, so a one-cycle pulse clears every queue
+     - Each tile gets a separate copy of the last reset register, loaded from
+       the middle register beside the top's copy and placed in the spine at
+       the mouth of the tile's notch. Every unit and tile still sees the pin
+       through three registers, and a one-cycle pulse still clears every queue
        at the same edge. A copy for each column of two tiles was tried first,
        and still missed by 3.1 ps at the tree stage, because the two tiles'
        ``rst_n`` pins lie 100 um apart across the spine.
@@ -167,12 +168,12 @@ runs/.
        timing of die run 12: +43.6 ps or more through every tile's
        ``rst_n``.
    * - R13
-     - The top's own last reset register still drives units up to the east
-       edge, against the plan's rule that no wire crosses more than half the
-       die in a cycle.
+     - The top's last reset register still drives units up to the east
+       edge, against the specification's rule that no wire crosses more than
+       half the die in a cycle.
      - medium
-     - None. A top register needs only its own setup time behind the reset,
-       not a tile's 347 ps, so the path fits in a cycle with repeaters.
+     - None. A top register needs only its setup time behind the reset, not
+       a tile's 347 ps, and the path fits in a cycle with repeaters.
      - The die's sign-off timing in ``func`` at SS, which meets setup on
        every register of the top (die run 12).
    * - R14
@@ -183,8 +184,8 @@ runs/.
      - medium
      - Each die chain's input is registered twice, in ``scan_in_sample``
        near the pin and in ``scan_in_q`` beside the tile, with no timing
-       exception. The die's synthesis reads the tile as a black box, so the
-       registers keep their load and stay in the netlist.
+       exception. Because the die's synthesis reads the tile as a black box,
+       the registers keep their load and stay in the netlist.
      - The die's sign-off timing in ``func`` at SS, and the scan shift
        check of the die's final netlist (16 chains of 2,374 to 2,375 flops,
        die run 12).

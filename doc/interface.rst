@@ -120,8 +120,8 @@ Transfer rules
 
 A transfer happens at a rising edge of ``clk`` at which valid and ready are
 both high. On both tile links and on the die's figure link, the level's
-``rst_n`` pin must be high as well, so nothing transfers there at an edge at
-which ``rst_n`` is low. The die's pixel link has no reset term, and it can
+``rst_n`` pin must be high as well, and nothing transfers there at an edge
+at which ``rst_n`` is low. The die's pixel link has no reset term, and it can
 still deliver beats in the first edges of a reset (specification, section
 Reset).
 
@@ -173,9 +173,9 @@ Tile registers
      - ignored (the write is accepted and has no effect)
      -
 
-Data bits that the table does not name are ignored. The tile has no index of
-its own. It acts on each configuration write that reaches it and ignores the
-tile mask.
+Data bits that the table does not name are ignored. The tile has no index.
+It acts on each configuration write that reaches it and ignores the tile
+mask.
 
 An ORIGIN write does not keep its x value. It loads the window position, which
 then moves at each close. The tile's state below is not addressable, but it
@@ -205,10 +205,10 @@ decides what the tile draws.
 Die registers
 -------------
 
-At the die you reach the tiles' registers through the tile mask, routed as the
-specification gives in its section Binning. A MODE write always reaches all
-eight tiles, and all tiles therefore have the same combine mode. The top keeps
-one register set.
+At the die you reach the tiles' registers through the tile mask, which is
+routed as given in the specification, section Binning. A MODE write always
+reaches all eight tiles, and all tiles therefore have the same combine mode.
+The top keeps one register set.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ offering the beat it holds. The link may stop between any two beats of a
 window, and ``pix_last`` still marks the fourth. The tiles' pixel queues fill
 while the link is stopped.
 
-Reads of a started window never stop, because its four queue entries were
+Reads of a started window do not stop, because its four queue entries were
 reserved when its close was admitted. Only the intake stalls. When four
 entries cannot be reserved, the next close waits at the intake with the
 packets behind it, and ``fig_ready`` falls. Figures ahead of that close are

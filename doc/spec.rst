@@ -32,7 +32,7 @@ Levels and names
    * - top (die)
      - ``rast_top``
      - 1
-     - 16,000 instances of its own
+     - 16,000 instances outside the tiles
 
 The tile is hardened once and placed eight times. The top instantiates each
 tile by name, with no generate loop and no parameter override. The sizes are
@@ -76,8 +76,9 @@ therefore set in the package ``rast_pkg``.
      - least number of cycles between two admitted closes
 
 Numbers in this document are for ``WINDOW_ROWS`` = 2 wherever no formula is
-given. A move off 2 rows changes the die's pixel port and its throughput, so
-it is reviewed again before it is made (Homburg-RAST design review, row R7).
+given. Because a move off 2 rows changes the die's pixel port and its
+throughput, it is reviewed again before it is made (Homburg-RAST design
+review, row R7).
 
 There is one clock, ``clk``, and one synchronous, active-low reset,
 ``rst_n``. No flop has an asynchronous reset, because no ASAP7 scan flop has
@@ -147,8 +148,8 @@ order, one a cycle, and a packet held there blocks those behind it. The
 stages after the intake move each cycle, and the combine loop has no enable.
 The loop is one cycle long. The registered mask bit and operation pass
 through the XOR/OR select into the front flop. The operation register is
-replicated once per subpixel row and kept through synthesis, so that no
-single net drives all 1,024 selects.
+replicated once per subpixel row and kept through synthesis, to avoid a
+single net that drives all 1,024 selects.
 
 The window holds a front and a back buffer of ``SUBROWS`` x 64 flops each.
 At a close the combined front value is loaded into the back buffer and the
@@ -261,10 +262,9 @@ earlier windows, as given in `Dose-write ordering`_.
 Coverage
 ========
 
-A subpixel is covered when its centre lies inside the figure. A centre that
-lies exactly on the left edge is inside, and one exactly on the right edge is
-outside. Because rows are whole numbers, row r is covered when
-y0 <= r < y0 + height.
+A subpixel is covered when its centre lies inside the figure. A centre on the
+left edge is inside, and one on the right edge is outside. Because rows are
+whole numbers, row r is covered when y0 <= r < y0 + height.
 
 The tile evaluates the rule in exact integer arithmetic, in units of 1/256
 subpixel, with no rounding and no wrap. Window row k (0 to ``SUBROWS`` - 1)
@@ -285,8 +285,9 @@ right test on that centre give the two floor terms. A row in which XR <= XL
 covers nothing.
 
 The tile holds the row offset oy - y0 in 10 bits. Whenever a row of the
-stripe is covered, the offset lies between -(``SUBROWS`` - 1) and 254, and a
-figure outside that range covers no row, so the upper bits can be dropped.
+stripe is covered, the offset lies between -(``SUBROWS`` - 1) and 254. A
+figure outside that range covers no row, and the upper bits can therefore be
+dropped.
 The tile's masks are bit-exact with these formulas for every input.
 
 
@@ -315,8 +316,8 @@ then moves the window east, and wx becomes (wx + 64) mod 65536. A close does
 not change oy.
 
 Figure coordinates do not wrap. When wx has wrapped to a small value, a
-figure near x = 65,535 lies far outside the window and draws nothing. A
-stream that passes x = 65,535 must write ORIGIN again.
+figure near x = 65,535 lies far outside the window and draws nothing. If your
+stream passes x = 65,535, you must write ORIGIN again.
 
 
 Combine modes
@@ -369,7 +370,7 @@ Binning
 
 The top keeps a copy of each tile's oy for binning, and reset sets every
 copy to 0. An ORIGIN write changes the copy of each tile in its mask at the
-edge at which the write enters the binning stage, so the packets behind it
+edge at which the write enters the binning stage, and the packets behind it
 are binned with the new origin.
 
 .. list-table::
@@ -430,7 +431,7 @@ drawn before its close is admitted. Everything past the intake keeps moving.
 The pixel queue is the output register and ``QUEUE_GROUPS`` - 1 stored
 entries. The intake counts its free entries as credits. An entry's credit
 returns at the edge at which the top takes its group at the tile's pixel
-port, so a close can count it from the next edge on.
+port, and a close can count it from the next edge on.
 
 Because the queue space of a window is reserved when its close is admitted,
 the popcount reads a started window in four consecutive cycles whatever
@@ -467,7 +468,7 @@ reset acts are lost.
 
 The edges below are counted at the level's ``rst_n`` pin. E0 is the first
 edge that samples the pin low, and k is the number of edges that sample it
-low, so a pulse of one cycle has k = 1.
+low. A pulse of one cycle has k = 1.
 
 Tile reset
 ----------
@@ -508,7 +509,7 @@ The die has one clock domain and one reset, and you cannot reset a tile
 alone inside the die. ``rst_n`` cannot reach the ports and all eight tiles
 in one cycle. The pin therefore passes through three registers, one at the
 west edge, one at the middle of the die and a last one. The last register
-drives every unit of the top, and each tile has its own copy of it, placed
+drives every unit of the top, and each tile has a separate copy of it, placed
 in the spine at the mouth of the tile's notch, which drives the tile's
 ``rst_n`` port. One register cannot reach the east tiles in a cycle at SS,
 because the tile needs about 347 ps behind its ``rst_n`` pin. All copies
@@ -519,8 +520,8 @@ The figure link keeps the pin in its transfer rule, and the die input
 register captures nothing at an edge at which the pin is low. The pixel link
 has no reset term, because the east edge cannot see the pin in time. A beat
 transfers at every edge at which ``pix_valid`` and ``pix_ready`` are high.
-``pix_valid`` is forced low one edge before the internal reset, so no beat
-leaves while the logic behind the port is in reset.
+``pix_valid`` is forced low one edge before the internal reset, to avoid a
+beat leaving while the logic behind the port is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -544,8 +545,8 @@ leaves while the logic behind the port is in reset.
 
 Each beat that transfers from E0 on belongs to a window closed before the
 reset and is correct. A window whose last beat has not transferred when
-``pix_valid`` falls is lost, and the receiver must discard the beats of it
-that it has already taken. ``pix_data`` and ``pix_last`` do not reset.
+``pix_valid`` falls is lost, and you must discard the beats of it that you
+have already taken. ``pix_data`` and ``pix_last`` do not reset.
 ``pix_valid`` stays low until the first window after reset reaches the die's
 output register. A pulse of one cycle in mid-traffic therefore clears every
 queue and both ports together (Homburg-RAST design review, row R9).
@@ -618,9 +619,9 @@ whole run.
      - 32
      - 32.00
 
-The measured latency is the sum of the stages, so the margin under the limit
-is two cycles. A stage added for timing closure comes out of this margin, and
-the table of stages is kept current.
+The measured latency is the sum of the stages, which leaves a margin of two
+cycles under the limit. A stage added for timing closure comes out of this
+margin, and the table of stages is kept current.
 
 
 Clocks and modes
@@ -652,11 +653,12 @@ uncertainty is 27 ps and the hold uncertainty 8 ps, in both modes. There are
 no asynchronous domains.
 
 Clock gates are instances of the ``clock_gate`` wrapper, which holds an
-``ICGx1_ASAP7_75t_L``. Its test enable is ``scan_en`` OR ``test_mode``, so
-gated registers are clocked in shift and in capture. In capture every clock
-gate passes every edge, so a window keeps only its first group unless it is
-copied again, and the binning copies of the figure's first row load bits 31
-to 16 of each packet that enters binning. Leave capture through a reset.
+``ICGx1_ASAP7_75t_L``. Its test enable is ``scan_en`` OR ``test_mode``,
+which keeps gated registers clocked in shift and in capture. Because every
+clock gate passes every edge in capture, a window keeps only its first group
+unless it is copied again, and the binning copies of the figure's first row
+load bits 31 to 16 of each packet that enters binning. You must leave capture
+through a reset.
 
 The top's tree starts at the west ``clk`` pin, runs a trunk east along the
 spine and feeds the eight tile ``clk`` pins and the top's registers. The
@@ -729,7 +731,7 @@ paths are balanced against the tile's clock insertion delay (see
 `Clocks and modes`_).
 
 The tile's constraints give each side 30% of the period, 273 ps, on every
-port group. The tile's own timing gives the slack behind each group at that
+port group. The tile's timing alone gives the slack behind each group at that
 split, and flat timing of the die gives the worst slack through each group
 with both levels' real paths. The table derives the split from both (tile
 run 07, die run 12).
@@ -745,7 +747,7 @@ run 07, die run 12).
      - 4.2 ps
      - +43.6 ps, ``u_tile3``
      - 30%, because the tile needs the rest to reset every unit. The top
-       meets it with a reset register of its own at each tile's notch.
+       meets it with a separate reset register at each tile's notch.
    * - ``fig_valid``
      - 273.6 ps
      - +18.4 ps, ``u_tile3``
@@ -757,7 +759,7 @@ run 07, die run 12).
      - 30% in the tile's constraints. The broadcast register in the west
        quarter drives all eight tiles, so the top's side to the east column
        takes about 660 ps. No split can cover that together with
-       ``fig_valid``, and the cause is left open (see the die's records).
+       ``fig_valid``, and the cause is left open (see the die's run records).
    * - ``pix_ready``
      - 136.3 ps
      - +84.8 ps, ``u_tile4``
@@ -803,12 +805,13 @@ register ``scan_in_q[c]``, then through chain 2(c mod 2) and chain
 edge, to ``scan_out[c]``. The RTL registers each die chain's input twice, in
 ``scan_in_sample`` near the west pin and in ``scan_in_q`` near the tile, and
 feeds the tile's first chain from ``scan_in_q``. The tile's scan inputs
-therefore have the same driver in the RTL and in the stitched netlist, and
-the flow only makes ``scan_in_q[c]`` the last flop of the top's segment. The segment
-starts with four flops beside the west edge and the tail ends with four beside
-the east edge, so every scan pin has a register next to it and needs no timing
-exception in ``func``. Shift runs at 100 MHz with ``scan_en`` and ``test_mode``
-high. Capture uses ``scan_en`` low and ``test_mode`` high.
+therefore have the same driver in the RTL and in the stitched netlist, and the
+flow only makes ``scan_in_q[c]`` the last flop of the top's segment. The
+segment starts with four flops beside the west edge and the tail ends with
+four beside the east edge. Every scan pin therefore has a register next to it
+and needs no timing exception in ``func``. Shift runs at 100 MHz with
+``scan_en`` and ``test_mode`` high. Capture uses ``scan_en`` low and
+``test_mode`` high.
 
 
 Floorplan
@@ -842,7 +845,7 @@ tile's bounding box, and are placed by script. The tile's power pins are its
 M6 straps. The tile's abstract has no obstruction in the notch on any layer.
 Around each pin the obstruction leaves four spacings (96 nm) open towards the
 notch. The router takes an obstruction as wide metal, which wants 72 nm to a
-wire on M4 and M5, so a narrower opening leaves a pin with no access point.
+wire on M4 and M5. A narrower opening leaves a pin with no access point.
 
 The window array fills the east arm and the centre. The intake, span
 generator and mask builder sit along the figure edge. The popcount trees lie
@@ -854,7 +857,7 @@ Die floorplan
 The tiles stand in two rows of four. The bottom row is placed R0 and the top
 row MX, with the notches of both rows facing the spine between them. The die
 floorplan script reads the tile's size and notch from its abstract and
-derives the rest, so the numbers below follow the tile outline of tile run 03
+derives the rest. The numbers below follow the tile outline of tile run 03
 (121.488 x 81.0 um).
 
 .. list-table::
@@ -918,7 +921,7 @@ whole die, tiles included, and they are the only feed points. The middle row
 of bumps lies on the spine's centre (y = 96.564 um), with rows 50 um above and
 below it, and ten columns 50 um apart are centred on the die. VDD lies where
 the column and row indices add to an even number, which gives 15 VDD and
-15 VSS bumps. The tile pitch is not two bump pitches, so the bumps fall
+15 VSS bumps. Because the tile pitch is not two bump pitches, the bumps fall
 differently over each tile. Each bump is given to the drop analysis as feed
 points on its M9 straps under a pad 16 um wide, and ``scripts/die_bumps.py``
 writes them from the die floorplan into the die's sign-off configuration.
@@ -950,18 +953,18 @@ Grid
      - wide power-only straps, with the bumps landing on M9
 
 The tile grid stops at the notch. Over the tiles M7 carries power only. The
-top's M7 to M9 pitches divide the tile pitch in x and are symmetric about
-the spine's centre, which makes the grid over each tile instance the same. The tile's
-strap pitch is set from its share of the drop and then checked against
-global-route overflow, because the straps take M5 and M6 tracks that the
-mask bus needs.
+top's M7 to M9 pitches divide the tile pitch in x and are symmetric about the
+spine's centre, which makes the grid over each tile instance the same. The
+tile's strap pitch is set from its share of the drop and then checked against
+global-route overflow, because the straps take M5 and M6 tracks that the mask
+bus needs.
 
 Static drop
 -----------
 
 The specification's limit is a static drop of 3% of the supply on each rail
-at 1.25 times the peak workload's power. The drops of the two levels add, and
-signoff measures each level at 1.0 times, so the limit is shared out at
+at 1.25 times the peak workload's power. Because the drops of the two levels
+add and signoff measures each level at 1.0 times, the limit is shared out at
 1.0 times.
 
 .. list-table::
@@ -980,8 +983,8 @@ signoff measures each level at 1.0 times, so the limit is shared out at
      - (0.8% + 1.6%) x 1.25 = 3.0%
      - the bumps, in one flat analysis
 
-The flat analysis of the whole die at 1.25 times, with the bumps as the only
-sources, is the project's own check.
+The whole die at 1.25 times is checked outside signoff by a project script,
+in one flat analysis with the bumps as the only sources.
 
 Peak workload
 -------------
@@ -995,8 +998,8 @@ drives. It has these properties:
 - Every fourth figure carries the close flag, and the run closes 200
   windows.
 - Each figure covers most of the window and leaves out a wedge that changes
-  from figure to figure. Even and odd windows use different figures, so each
-  closed window differs from the one before it.
+  from figure to figure. Even and odd windows use different figures, which
+  makes each closed window differ from the one before it.
 
 In this stream about 84% of the window bits and about 31% of the mask-bus
 bits toggle in each cycle.
@@ -1006,9 +1009,9 @@ bus, the back buffer and the popcount trees would then not switch, and the
 grid sized from that power would be too weak (Homburg-RAST design review, row
 R8). Because front-buffer toggles and mask-bus toggles cannot both be at their
 highest in one stream, other legal XOR streams of this kind are measured as
-well. The testbench has no room for another run, so the other streams run
-outside it (``make check-peak-streams``), on the finished tile's netlist with
-its extracted parasitics.
+well. Because the testbench has no room for another run, the other streams
+run outside it (``make check-peak-streams``), on the finished tile's netlist
+with its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -1027,9 +1030,10 @@ its extracted parasitics.
      - 23.16 mW
 
 ``peak_windows`` is the peak workload for the grid (tile run 06). Its odd
-windows are the inverse of its even ones, so the whole back buffer switches at
-each close. The flat drop analysis takes each tile at its power, with the spread
-over the cells that signoff's power run on the ``workload`` run gives.
+windows are the inverse of its even ones, and the whole back buffer therefore
+switches at each close. The flat drop analysis takes each tile at its power,
+with the spread over the cells that signoff's power run on the ``workload``
+run gives.
 
 
 Vt policy
@@ -1069,10 +1073,10 @@ counts before scan insertion and the clock tree:
      - 36,974
 
 Two rows are nearest to the planned 26,000 instances and are kept. The top's
-own logic comes to about 6,900 cells (1,882 flops and 45 clock gates among
-them) against the estimate of 16,000, and nothing is added to reach the
-estimate. These counts come from the first synthesis, and the placed counts
-are recorded in the run records in runs/.
+logic outside the tiles comes to about 6,900 cells (1,882 flops and 45 clock
+gates among them) against the estimate of 16,000, and nothing is added to
+reach the estimate. These counts come from the first synthesis, and the placed
+counts are recorded in the run records in runs/.
 
 Tile outline
 ------------
@@ -1094,8 +1098,8 @@ the first placement run in runs/.
 Pitch and die
 -------------
 
-The tile outline grew past two bump pitches (100 um), so the tile pitch of
-123.84 um no longer matches the bump pitch, and the bumps fall differently
+Because the tile outline grew past two bump pitches (100 um), the tile pitch
+of 123.84 um no longer matches the bump pitch, and the bumps fall differently
 over each tile. The flat drop analysis therefore has to report the worst
 aligned tile (Homburg-RAST design review, row R4).
 
@@ -1113,7 +1117,7 @@ Power density
 The first estimate is 20 to 30 mW a tile. Over the first L of 5,038.8 um²,
 30 mW is 6.0 W/mm² at 1.0 times and 7.4 W/mm² at 1.25 times. The kit's
 reference grid reaches a top-level drop of 1.3% at 1.6 W/mm², with feed
-points over the bump footprints. Scaled to 4 to 6 W/mm², that is 3 to 5%,
-so the top's M7 to M9 must conduct two to three times better than the
+points over the bump footprints. Scaled to 4 to 6 W/mm², that is 3 to 5%.
+The top's M7 to M9 must therefore conduct two to three times better than the
 reference to stay within the top's 1.6%. The straps are sized from 30 mW a
 tile until the first measured power replaces it.

@@ -1,23 +1,6 @@
 #!/usr/bin/env python3
 # Testbench case generator
-"""Write the testbench stimulus and expected files into tests/cases/.
-
-Each test is a stimulus file (NAME.stim.hex) and an expected file (NAME.exp.hex), both read by the
-testbench with $readmemh.
-
-Stimulus word, 160 bits:
-  [159:156] op: 0 packet, 1 reset, 2 end, 15 header (first word only)
-  [155:144] gap: cycles with fig_valid low before the packet is offered (reset: before rst_n falls)
-  [143:128] arg: packet: [15:8] delay and [7:0] length of a pix_ready stall, counted from the cycle
-            the packet is first offered; reset: cycles that rst_n stays low
-  [127:0]   packet, or for the header:
-            [31:0] cycle limit, [39:32] valid gap chance (percent), [47:40] longest valid gap,
-            [55:48] ready stall chance (percent a cycle), [63:56] longest ready stall,
-            [64] measure throughput and close latency
-
-Expected word, 136 bits: [135:128] tag (0x00 beat, 0x01 last beat of a window, 0x10 reset boundary,
-0xFF end), [127:0] pix_data.
-"""
+"""Write the testbench stimulus and expected files into tests/cases/."""
 
 import argparse
 import os
@@ -71,6 +54,20 @@ class Case:
         self.die = rm.Die()
         self.cycle_estimate += gap + length + 20
 
+    # Write NAME.stim.hex and NAME.exp.hex, which the testbench reads with $readmemh
+    # Stimulus word, 160 bits:
+    #   [159:156] op (0 packet, 1 reset, 2 end, 15 header as the first word only)
+    #   [155:144] gap, the cycles with fig_valid low before the packet is offered (for a reset,
+    #             before rst_n falls)
+    #   [143:128] arg, for a packet the delay [15:8] and length [7:0] of a pix_ready stall, counted
+    #             from the cycle the packet is first offered, and for a reset the cycles that rst_n
+    #             stays low
+    #   [127:0]   packet, or for the header the cycle limit [31:0], valid gap chance in percent
+    #             [39:32], longest valid gap [47:40], ready stall chance in percent a cycle [55:48],
+    #             longest ready stall [63:56] and the measure flag for throughput and latency [64]
+    # Expected word, 136 bits:
+    #   [135:128] tag (0x00 beat, 0x01 last beat of a window, 0x10 reset boundary, 0xFF end)
+    #   [127:0]   pix_data
     def write_files(self, folder):
         limit = 4000 + 3 * self.cycle_estimate
         limit += self.cycle_estimate * self.header["stall_pct"] * self.header["stall_max"] // 50
@@ -130,12 +127,12 @@ def table_random(rng):
 
 
 def table_modulo():
-    # Gray is the count modulo 16, so one to fifteen wrong subpixels in a pixel always show
+    # Use the count modulo 16 to expose one to fifteen wrong subpixels in a pixel
     return [n % 16 for n in range(rm.DOSE_ENTRIES)]
 
 
 def edge_x(column, rng):
-    """An x offset from the window's west edge, in 1/256 subpixel, whose edge column before the clamp is column."""
+    """Pick an x offset from the west edge (1/256 subpixel) whose unclamped edge column is column"""
     return 256 * column - 127 + rng.randrange(256)
 
 
@@ -147,7 +144,7 @@ def workload(windows):
     case.send(rm.config(rm.ADDR_MODE, rm.MODE_XOR))
     stripes(case)
 
-    # Four near-full figures a window, each leaving out a different wedge
+    # Draw four near-full figures a window
     even = [(0, 32, 64, 0), (0, 0, 64, -32), (16, -32, 64, 0), (0, 0, 48, 32)]
     odd = [(24, -48, 64, 0), (0, 0, 40, 48), (0, 48, 64, 0), (0, 0, 64, -48)]
     for w in range(windows):
@@ -160,17 +157,17 @@ def workload(windows):
     return case
 
 
-# Other peak streams, measured against the workload outside the testbench's own runs
+# Peak streams run outside the testbench
 
 PEAK_STRIPE_Y = 1000
 PEAK_ORIGIN_X = 64
 PEAK_SLOPE = 15
 PEAK_LEAD_ROWS = 112
 
-# Spans as (rows, first column, end column), four for an even window, then four for an odd one.
-# A figure draws one span a row over a run of rows, so four figures cannot leave lines one subpixel
-# apart. These spans lie on pixel edges and were picked by a search for the most mask, front-buffer,
-# back-buffer and popcount toggles under different weights.
+# Spans are (rows, first column, end column), four for an even window and four for an odd one.
+# Four figures that draw one span a row cannot leave lines one subpixel apart. These spans lie on
+# pixel edges and come from a search for the most mask, front-buffer, back-buffer and popcount
+# toggles under different weights.
 PEAK_HALVES = [("all", 48, 64), ("all", 0, 56), ("all", 24, 64), ("all", 0, 40),
                ("all", 40, 64), ("all", 0, 40), ("all", 40, 64), ("all", 0, 48)]
 PEAK_STRIPES = [("all", 24, 64), ("all", 16, 32), ("all", 8, 56), ("all", 40, 48),
@@ -182,13 +179,14 @@ PEAK_WINDOWS = [("all", 16, 64), ("all", 8, 40), ("all", 0, 64), ("all", 56, 64)
 
 
 def peak_figure(base, rows, first, end, phase, close):
-    """One figure of a peak stream over the shared stripe, with vertical edges at columns first and end."""
+    """Build a peak figure with edges at columns first and end"""
     first_row = PEAK_STRIPE_Y + (8 if rows == "bottom" else 0)
     end_row = PEAK_STRIPE_Y + (8 if rows == "top" else SUBROWS)
 
-    # Flip the slope sign and move the start row every figure. Each edge is centred in its column over
-    # the stripe, so it keeps that column, while the span generator's products and row sums switch.
-    # A figure of the bottom pixel row alone must start at that row.
+    # Flip the slope and move the start row
+    # Each edge is centred in its column over the stripe and keeps that column, while the span
+    # generator's products and row sums switch. A figure of the bottom pixel row alone must start
+    # at that row.
     slope = PEAK_SLOPE if phase else -PEAK_SLOPE
     y0 = first_row - (PEAK_LEAD_ROWS if phase and rows != "bottom" else 0)
     centre = PEAK_STRIPE_Y + SUBROWS // 2 - y0
@@ -198,10 +196,10 @@ def peak_figure(base, rows, first, end, phase, close):
 
 
 def peak_stream(name, title, spans, windows):
-    """XOR mode, a figure every cycle into every tile, a close every 4 cycles.
+    """Build an XOR stream with a close every 4 cycles
 
-    Every tile gets the same stripe and origin, so all tiles draw the same figures and each is at the
-    stream's activity. Even and odd windows take the first and second four spans.
+    All tiles share one stripe and origin and draw the same figures. Even windows take the first
+    four spans and odd windows the last four.
     """
     case = Case(name, title)
     case.header["measure"] = 1
@@ -252,7 +250,7 @@ class Traffic:
         base = wx * 256
         kind = rng.random()
 
-        # Rows: inside one stripe, across several, or anywhere
+        # Pick rows in one stripe, several or anywhere
         if rng.random() < 0.15:
             height = 0
         elif rng.random() < 0.5:
@@ -264,7 +262,7 @@ class Traffic:
             y0 = max(0, min(0xFFFF, oy - rng.randint(0, 120)))
 
         if kind < 0.25:
-            # Edges exactly on subpixel centres
+            # Edges on subpixel centres
             xl = base + 256 * rng.randint(-4, 66) + 128
             xr = base + 256 * rng.randint(-4, 66) + 128
             dxl = rng.choice([0, 0, 256, -256, 128, -128, 512, -768])
@@ -276,7 +274,7 @@ class Traffic:
             dxl = rng.randint(-0x8000, 0x7FFF) if rng.random() < 0.3 else rng.randint(-2048, 2048)
             dxr = rng.randint(-0x8000, 0x7FFF) if rng.random() < 0.3 else rng.randint(-2048, 2048)
         elif kind < 0.55:
-            # Inverted edges: an empty figure
+            # Inverted edges, empty figure
             xl = base + rng.randint(8 * 256, 60 * 256)
             xr = xl - rng.randint(0, 8 * 256)
             dxl = rng.randint(-64, 64)
@@ -375,7 +373,7 @@ def setup_spread(case, rng):
 
 
 def setup_overlap(case, rng):
-    # Stripes that overlap, one near the top of the y range
+    # Overlap stripes, some near y = 65,535
     for t in range(rm.TILES):
         y = rng.choice([0, 5, 11, 16, 17, 40, 0xFFF8, 0xFFEF])
         case.send(rm.config(rm.ADDR_ORIGIN, rm.origin_data(rng.randrange(0, 200), y), 1 << t))
@@ -384,7 +382,7 @@ def setup_overlap(case, rng):
 # Directed cases
 
 def full_window_figure(case, rng, close=1, combine=1):
-    """A figure over every tile's whole stripe, with a random notch, so every pixel has a count."""
+    """Cover all stripes less a random notch, to give every pixel a count"""
     oy = min(tile.oy for tile in case.die.tiles)
     wx = case.die.tiles[0].wx
     base = wx * 256
@@ -413,7 +411,7 @@ def r1_closes():
             stall = rng.randint(1, 12)
         case.send(full_window_figure(case, rng), stall=stall, delay=rng.randint(0, 24))
 
-    # Mixed bare closes and close-flagged figures with ready drops in mid-window
+    # Mix closes with ready drops
     for i in range(24):
         case.send(full_window_figure(case, rng, close=0), stall=rng.choice([0, 2, 5]), delay=rng.randint(0, 24))
         case.send(full_window_figure(case, rng, close=1, combine=0))
@@ -443,7 +441,7 @@ def r2_dose():
             case.send(full_window_figure(case, rng, close=1), stall=stall, delay=delay)
         table = tables[i % 2]
         if i % 4 == 3:
-            # One block only, then the rest a little later
+            # Write one block first
             block = rng.randrange(5)
             writes = rm.dose_writes(table)
             case.send(writes[block])
@@ -471,7 +469,7 @@ def r3_stripes():
         for _ in range(rng.randint(1, 3)):
             case.send(full_window_figure(case, rng, close=0, combine=rng.randrange(2)))
         if i % 8 == 7:
-            # A closing figure that reaches no stripe, or has no rows
+            # Close on a figure that draws nothing
             y0 = rng.choice([0, base_y + SUBROWS * rm.TILES + 5])
             height = 0 if i % 16 == 7 else rng.randint(1, 20)
             case.send(rm.figure(y0, height, 0, 0xFFFFFF, close=1, combine=1))
@@ -487,12 +485,12 @@ def r3_stripes():
 
 
 def row_bounds(case, rng):
-    """Figures that start and end at every row of a stripe, and closing figures far from it.
+    """Start and end figures at every row of a stripe
 
-    All tiles share one stripe, placed near 0, near powers of two and near 65,535. Each figure of a
-    window is one column wide and has a pixel column of its own, so a pixel counts exactly the rows
-    that one figure covers in it, and the modulo dose table shows a single wrong row. A figure that
-    misses the stripe reaches the tiles only with its close flag, so each window closes on one.
+    All tiles share one stripe, placed near 0, near powers of two and near 65,535. Each figure is one
+    column wide in a separate pixel column. A pixel then counts only the rows of one figure, and the
+    modulo dose table shows a single wrong row. Each window closes on a figure that misses the stripe
+    and reaches the tiles only through its close flag.
     """
     case.send(rm.config(rm.ADDR_MODE, rm.MODE_FIGURE))
     for word in rm.dose_writes(table_modulo()):
@@ -500,8 +498,9 @@ def row_bounds(case, rng):
     stripe_rows = [0, 7, 240, 250, 4080, 4093, 4096, 32757, 32768, 65520, 65530, 65535]
     stripe_rows += [rng.randrange(0x10000) for _ in range(4)]
 
-    # First and last rows, relative to the stripe: every start from 255 rows below it, each start inside
-    # it three times, and ends inside it, at powers of two past it and at the greatest height
+    # Pick first and last rows
+    # Starts run from 255 rows below the stripe, with each start inside it taken three times. Ends
+    # fall inside it, at powers of two past it and at the greatest height.
     bounds = []
     for first in range(-255, SUBROWS):
         for end_class in ([first % 3] if first < 0 else [0, 1, 2]):
@@ -516,8 +515,8 @@ def row_bounds(case, rng):
             bounds.append((first, end))
     rng.shuffle(bounds)
 
-    # Starts of the closing figures: 2**bit rows past the stripe, each bit once exactly, then again a
-    # few rows further
+    # Start closing figures far past the stripe
+    # Each bit gives one start 2**bit rows past it, and more starts lie a few rows further.
     far_rows = [1 << bit for bit in range(15, 3, -1)]
     far_rows += [(1 << rng.randint(4, 15)) + rng.randrange(SUBROWS) for _ in range(24)]
 
@@ -541,7 +540,7 @@ def row_bounds(case, rng):
                 xl = base + edge_x(column, rng)
                 case.send(rm.figure(y0, height, xl, xl + 256, combine=rng.randrange(2)))
 
-            # Close on a figure that starts a power of two rows past the stripe, or ends at or below its first row
+            # Close on a figure off the stripe
             column = 56 + rng.randrange(8)
             xl = base + edge_x(column, rng)
             fitting = [rows for rows in far_rows if oy + rows <= 0xFFFF]
@@ -556,7 +555,7 @@ def row_bounds(case, rng):
 
 
 def edges_case():
-    """Every edge column in every subpixel row of every tile, one figure a window."""
+    """Sweep every edge column in every subpixel row of every tile"""
     case = Case("edges", "edge sweep: every left and right edge column in every subpixel row, far edges, steep slopes")
     rng = random.Random(606)
     base_y = 300
@@ -569,7 +568,10 @@ def edges_case():
     seen_right = [[set() for _ in range(SUBROWS)] for _ in range(rm.TILES)]
 
     def draw(left, right, dxl=0, dxr=0, below=None, height=None):
-        """Close a window on one figure, by default over all stripes; left and right are x offsets from its west edge."""
+        """Close a window on one figure, by default over all stripes
+
+        Left and right are x offsets from the window's west edge.
+        """
         base = case.die.tiles[0].wx * 256
         below = rng.randrange(0, 120) if below is None else below
         height = min(255, rows + below + rng.randrange(0, 8)) if height is None else height
@@ -577,7 +579,7 @@ def edges_case():
         xr = min(max(base + right, 0), 0xFFFFFF)
         word = rm.figure(base_y - below, height, xl, xr, dxl, dxr, close=1, combine=rng.randrange(2))
 
-        # Record the edge columns that each row shows: a left edge over an east right edge, and the reverse
+        # Record the edge columns seen
         fig = rm.Figure(word)
         for t, tile in enumerate(case.die.tiles):
             for k in range(SUBROWS):
@@ -591,7 +593,7 @@ def edges_case():
                         seen_right[t][k].add(column_right)
         case.send(word)
 
-    # Left edge at each column, right edge east of the window, then the reverse
+    # Sweep left, then right edges
     for column in range(-6, rm.WINDOW_COLS + 9):
         draw(edge_x(column, rng), edge_x(rng.choice([64, 65, 72, 100, 3000]), rng))
     for column in range(-6, rm.WINDOW_COLS + 9):
@@ -600,28 +602,28 @@ def edges_case():
         for k in range(SUBROWS):
             assert set(range(rm.WINDOW_COLS + 1)) <= seen_left[t][k] & seen_right[t][k], (t, k)
 
-    # Edges far east of the window, from a window near x = 0, each in the first 64 columns past a power of two
+    # Place edges far east
     stripes(case, base_y=base_y, x_origins=[100] * rm.TILES)
     for bit in range(6, 16):
         far = (1 << bit) + rng.randrange(40)
         draw(edge_x(rng.randrange(0, 64), rng), edge_x(far, rng))
         draw(edge_x(far, rng), edge_x(far + rng.randint(1, 20), rng))
 
-    # Edges at the end of the x range, 65,536 columns east of a window at x = 0
+    # Place edges at the x limit
     stripes(case, base_y=base_y)
     last = 0xFFFFFF - case.die.tiles[0].wx * 256
     draw(edge_x(rng.randrange(0, 64), rng), last - rng.randrange(127))
     draw(last - rng.randrange(127), last)
 
-    # Edges far west of the window, from a window near x = 60,000
+    # Place edges far west
     stripes(case, base_y=base_y, x_origins=[60000] * rm.TILES)
     for bit in range(6, 16):
         far = -(1 << bit) + rng.randint(-3, 3)
         draw(edge_x(far, rng), edge_x(rng.randrange(1, 65), rng))
         draw(edge_x(far - rng.randint(1, 40), rng), edge_x(far, rng))
 
-    # Sloped edges, moderate and steep, aimed at one tile's stripe from up to 239 rows below it or from
-    # inside it, from a window near x = 32,768
+    # Aim sloped edges at one stripe
+    # Figures start up to 239 rows below the stripe or inside it, with moderate and steep slopes.
     stripes(case, base_y=base_y, x_origins=[32768] * rm.TILES)
     offsets = list(range(-SUBROWS + 1, 240))
     rng.shuffle(offsets)
@@ -646,8 +648,9 @@ def queue_case():
     stripes(case)
     case.send(rm.config(rm.ADDR_MODE, rm.MODE_XOR))
 
-    # Stop the pixel link at each phase, then close six more windows behind the first. At one phase a
-    # tile's queue is empty while its port is stopped, and the four windows that follow fill the queue.
+    # Stop the link at each beat phase
+    # Six more windows close behind the first. At one phase a tile's queue is empty while its port is
+    # stopped, and the four windows that follow fill it.
     for spacing, stall, delays in ((8, 80, range(8, 32)), (6, 80, range(8, 32)), (7, 30, range(8, 32, 2))):
         for delay in delays:
             case.send(full_window_figure(case, rng), gap=100, stall=stall, delay=delay)
@@ -663,7 +666,7 @@ def reset_case():
     options = dict(figures=4, config_pct=0.15, wide_pct=0.1)
     traffic = Traffic(case, rng, options)
 
-    # Configured traffic, then a one-cycle pulse with windows in flight
+    # Pulse reset with windows in flight
     setup_spread(case, rng)
     for word in rm.dose_writes(table_random(rng)):
         case.send(word)
@@ -671,7 +674,7 @@ def reset_case():
         traffic.window()
     case.reset(gap=2, length=1)
 
-    # A figure in the first cycle, at reset values, then a long reset under back-pressure
+    # Send a figure, then a long reset
     traffic.wide = []
     for _ in range(12):
         traffic.window()
@@ -679,7 +682,7 @@ def reset_case():
     case.send(full_window_figure(case, rng, close=1))
     case.reset(gap=6, length=12)
 
-    # A bare close in the first cycle, then a reset right after a close
+    # Send a bare close, then reset
     traffic.wide = []
     case.send(rm.bare_close())
     for _ in range(10):
@@ -687,7 +690,7 @@ def reset_case():
     case.send(full_window_figure(case, rng, close=1))
     case.reset(gap=0, length=3)
 
-    # A dose write in the first cycle
+    # Send a dose write first
     traffic.wide = []
     case.send(rm.dose_writes(table_inverse())[1])
     for _ in range(10):

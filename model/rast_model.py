@@ -1,5 +1,4 @@
 # Homburg-RAST reference model
-"""Bit-exact model of the die: packets in, pixel beats out."""
 
 WINDOW_ROWS = 2
 SUBPIXEL = 8
@@ -76,7 +75,7 @@ def origin_data(x, y):
 
 
 def dose_writes(table, mask=0xFF):
-    """Five configuration packets that load a whole dose table."""
+    """Build the five DOSE writes of a table"""
     packets = []
     for block in range(5):
         data = 0
@@ -145,7 +144,7 @@ class Tile:
                 self.front[k] |= rows[k]
 
     def close(self):
-        """Close the window: returns its gray beats (one int per group)."""
+        """Close the window and return its gray beats, one int per group"""
         window = self.front
         self.front = [0] * self.subrows
         self.wx = (self.wx + WINDOW_COLS) & 0xFFFF
@@ -180,7 +179,7 @@ class Tile:
 
 
 class Die:
-    """The die as a list of tiles that each clip every figure on their own."""
+    """Eight tiles, each clipping every figure itself"""
 
     def __init__(self, window_rows=WINDOW_ROWS):
         self.window_rows = window_rows
@@ -190,7 +189,7 @@ class Die:
         self.windows = 0
 
     def bins(self, fig):
-        """Tiles that receive a figure's drawing (the top's binning)."""
+        """Bin a figure to the tiles that draw it"""
         if fig.height == 0:
             return []
         return [t for t, tile in enumerate(self.tiles)
@@ -208,7 +207,7 @@ class Die:
         return beats
 
     def packet(self, word):
-        """Apply one packet; returns the die beats (data, last) it releases."""
+        """Apply one packet and return the beats (data, last) it releases"""
         kind = field(word, 127, 126)
         if kind == KIND_FIGURE:
             fig = Figure(word)

@@ -9,8 +9,8 @@ import sys
 KIT_MODELS = pathlib.Path("/opt/orfs/flow/platforms/asap7/verilog/stdcell")
 FLAVOURS = ("R", "L", "SL")
 
-# Flop outputs change 10 ps after the clock edge. Clock buffers and gates keep zero delay, so every
-# flop has seen its edge before any flop output moves, whatever the depth of its clock tree.
+# Flop outputs change 10 ps after the clock edge while clock buffers and gates keep zero delay.
+# This lets every flop see its edge before any flop output moves, whatever its clock depth.
 FLOP_DELAY_NS = "0.01"
 
 PRIMITIVE = re.compile(r"^primitive\s+(\w+)\b.*?^endprimitive\b", re.S | re.M)
@@ -20,7 +20,7 @@ DELAYED = re.compile(r"^(\s*)wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;", r
 UDP_INSTANCE = re.compile(r"^(\s*)(altos_\w+)\s*(?:\w+\s*)?\(([^;]*)\)\s*;", re.M)
 
 # Storage without delays or unknowns, for two-state simulators that take no UDP tables (Verilator).
-# The kit's gates around each UDP stay as they are, so every cell keeps the kit's function.
+# The kit's gates around each UDP are kept to preserve the cell function.
 CYCLE_STORAGE = """module cell_model_dff (q, clk, d);
 	output reg q;
 	input clk, d;
@@ -68,7 +68,7 @@ def kit_files():
     return files
 
 
-# Replace each UDP instance by its storage model, and tie off the timing-violation flags
+# Swap UDPs for storage models
 def cycle_storage(name, body):
     count = 0
 
@@ -94,7 +94,7 @@ def adapt(name, body, cycle=False):
     # Drop timing checks
     body = SPECIFY.sub("", body)
 
-    # Drive the delayed copies of the inputs that the timing checks would have driven
+    # Drive the delayed inputs
     inputs = set()
     for declaration in re.findall(r"^\s*input\s+([^;]+);", body, re.M):
         inputs.update(name.strip() for name in declaration.split(","))
@@ -139,7 +139,7 @@ def build(out_path, cycle=False):
     for name, text in modules.items():
         body = adapt(name, text, cycle)
 
-        # Give every flavour its own copy of the function
+        # Copy each cell per flavour
         match = re.match(r"(.*_ASAP7_75t_)R$", name)
         if not match:
             lines.append(body)
@@ -154,7 +154,7 @@ def build(out_path, cycle=False):
     return count
 
 
-# Pin directions of every cell, as {cell: {pin: direction}}
+# Read pin directions by cell
 def cell_pins(model_path):
     pins = {}
     for match in MODULE.finditer(pathlib.Path(model_path).read_text()):

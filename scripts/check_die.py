@@ -38,7 +38,7 @@ def overlaps(a, b):
 
 
 def place(tile, x, y):
-    """A point of the tile master in die coordinates, for R0 and MX."""
+    """Map a tile point to die coordinates"""
     box = tile.getBBox()
     if tile.getOrient() == "MX":
         return box.xMin() + x, box.yMax() - y
@@ -46,8 +46,7 @@ def place(tile, x, y):
 
 
 def scan_loads(net, depth=0):
-    """The scan loads behind a net, through buffers and inverters: flop SI pins, block scan
-    inputs and scan output ports."""
+    """Find the scan loads behind a net"""
     found = []
     if net is None or depth > 16:
         return found
@@ -70,8 +69,7 @@ def scan_loads(net, depth=0):
 
 
 def trace_chain(block, start, block_chains=None):
-    """Follow a chain from a scan input port to a scan output port. Returns the port reached,
-    the top flops, the block chains passed and their flops, or None and a reason."""
+    """Follow a chain to its scan output"""
     net = block.findBTerm(start).getNet()
     flops = 0
     passed = []
@@ -104,7 +102,7 @@ def trace_chain(block, start, block_chains=None):
 
 
 def check_chains(block, tile_path):
-    """Trace every die chain, through the tile's own chains, and hold them within 1% of each other."""
+    """Trace and balance the die chains"""
     tile_chains = None
     if tile_path is None:
         check(False, "no tile database, so the die chains cannot be counted")
@@ -162,7 +160,7 @@ def main():
     um = lambda v: v / dbu
     log(f"reading {sys.argv[1]}, die {um(die.dx()):.3f} x {um(die.dy()):.3f} um")
 
-    # Tiles and their master
+    # Find the tiles
     tiles = sorted((i for i in block.getInsts() if i.getMaster().isBlock()), key=lambda i: i.getName())
     check(len(tiles) == 8, f"expected 8 tiles, found {len(tiles)}")
     if not tiles:
@@ -171,7 +169,7 @@ def main():
     width = master.getWidth()
     height = master.getHeight()
 
-    # Notch and pin layers of the abstract
+    # Check the abstract's pins and notch
     notch_x = width
     notch_y = 0
     pin_layers = Counter()
@@ -199,7 +197,7 @@ def main():
         check(not overlaps((obs.xMin(), obs.yMin(), obs.xMax(), obs.yMax()), notch),
               f"tile obstruction on {obs.getTechLayer().getName()} reaches over {NOTCH_BLOAT} um into the notch")
 
-    # Rows, orientations and origins
+    # Check rows and orientations
     ys = sorted({t.getLocation()[1] for t in tiles})
     check(len(ys) == 2, f"tiles stand in {len(ys)} rows, not 2")
     south_y, north_y = ys[0], ys[-1]
@@ -216,7 +214,7 @@ def main():
     spine_bottom = south_y + height
     spine_top = north_y
 
-    # Channels and pitch between neighbours in a row
+    # Check channels and pitch
     pitches = set()
     for row_y in ys:
         row = sorted((t for t in tiles if t.getLocation()[1] == row_y), key=lambda t: t.getLocation()[0])
@@ -230,7 +228,7 @@ def main():
     columns = {t.getLocation()[0] for t in tiles}
     check(len(columns) == 4, f"the rows do not share their 4 columns: {sorted(um(c) for c in columns)}")
 
-    # Tile pins on the die's tracks, in both orientations
+    # Check tile pins on track
     m4 = block.findTrackGrid(tech.findLayer("M4"))
     m5 = block.findTrackGrid(tech.findLayer("M5"))
     m4_ys = set(m4.getGridY())
@@ -251,7 +249,7 @@ def main():
     for tile in tiles:
         check(off_track[tile.getName()] == 0, f"{tile.getName()} has {off_track[tile.getName()]} pins off the die's tracks")
 
-    # Die pins on their edges and layer
+    # Check die pin edges
     for bterm in block.getBTerms():
         name = bterm.getName()
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -271,7 +269,7 @@ def main():
                 check(layer == "M4", f"port {name} on {layer}, not M4")
                 check(spine_bottom <= y_mid <= spine_top, f"port {name} at y {um(y_mid):.3f} um is outside the spine")
 
-    # Top cells and rows outside every tile box
+    # Keep top cells out of tiles
     boxes = [(t.getBBox().xMin(), t.getBBox().yMin(), t.getBBox().xMax(), t.getBBox().yMax()) for t in tiles]
     inside = 0
     cells = 0
@@ -291,9 +289,9 @@ def main():
     check(bad_rows == 0, f"{bad_rows} rows reach into a tile box")
     log(f"{cells} placed top cells with taps, {len(block.getRows())} rows")
 
-    # Supply grid over each tile, in the tile's own frame
-    # Straps on M7 to M9 and the vias from M6 up are clipped to the tile box and moved into
-    # the tile's frame, mirrored for the north row, so that every tile must give the same list.
+    # Compare the grid over each tile
+    # Straps and vias above M6 are clipped to each tile box and moved into its frame, mirrored for the
+    # north row. Every tile must then give the same list.
     def upper_shapes():
         for net_name in ("VDD", "VSS"):
             net = block.findNet(net_name)
@@ -344,7 +342,7 @@ def main():
     log(f"grid over each tile: {len(reference)} supply shapes and vias from M6 up, "
         f"{pin_vias[reference_name]} of them M6 to M7 vias")
 
-    # Scan chains, through the tile's own
+    # Trace the scan chains
     check_chains(block, sys.argv[2] if len(sys.argv) == 3 else None)
 
 

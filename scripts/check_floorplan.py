@@ -7,9 +7,9 @@ import tomllib
 
 import odb
 
-# Targets from the specification
+# Floorplan and scan targets
 UTILIZATION_TARGET = 0.52
-# Points that the clock tree and repair may add between placement and the routed tile
+# Utilization that the clock tree and repair may add after placement
 PLACED_HEADROOM = (0.01, 0.07)
 FILL = ("FILLER", "DECAP")
 ASPECT = 1.5
@@ -25,7 +25,7 @@ failures = []
 
 
 def report(name, problems):
-    """Print one check's result and remember a failure."""
+    """Print and record one check"""
     if problems:
         print(f"check {name}: FAIL")
         for problem in problems[:20]:
@@ -39,7 +39,7 @@ def report(name, problems):
 
 
 def read_settings(path):
-    """Plain NAME = value lines of a make file."""
+    """Read NAME = value lines of a make file"""
     settings = {}
     with open(path) as file:
         for line in file:
@@ -81,7 +81,7 @@ def main():
     with open(arguments.limits, "rb") as file:
         limits = tomllib.load(file)
 
-    # Settings against the targets
+    # Check the flow settings
     problems = []
     top_layer = limits["routing"]["top_layer"]
     if settings.get("MAX_ROUTING_LAYER") != top_layer:
@@ -96,7 +96,7 @@ def main():
         problems.append(f"the database routes up to level {max_layer}, above {top_layer}")
     report("settings", problems)
 
-    # Outline: 3:2, with the notch found from the placement blockage in the top-left corner
+    # Find the notch and check the outline
     die = block.getDieArea()
     width, height = die.dx(), die.dy()
     rows = block.getRows()
@@ -125,8 +125,9 @@ def main():
           f"{(die.yMax() - notch_y) / dbu:.3f} um at the top-left, L of {l_area / dbu**2:.1f} um2")
     report("outline", problems)
 
-    # Utilization over the L, taps included and fill left out. The target holds for the routed tile,
-    # so a placed database must leave room for the clock tree and repair.
+    # Check utilization over the L
+    # A placed database must leave room for the clock tree and repair, because the target holds
+    # for the routed tile.
     cell_area = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -148,7 +149,7 @@ def main():
                             f"{100 * highest:.0f}% for the routed tile to reach the target of {100 * UTILIZATION_TARGET:.0f}%")
     report("utilization", problems)
 
-    # Keep-outs: no row, cell or supply wire in the notch, and blockages over it
+    # Check the notch keep-outs
     problems = []
     for row in rows:
         if overlaps(row.getBBox(), notch):
@@ -159,7 +160,7 @@ def main():
     if not any(covers(blockage.getBBox(), notch) for blockage in block.getBlockages()):
         problems.append("no placement blockage covers the notch")
 
-    # None of the tile's metal lies in the notch, so that the abstract needs no obstruction there
+    # Check for supply metal in the notch, which the abstract must leave free
     inner = notch
     for net in block.getNets():
         for wire in net.getSWires():
@@ -180,8 +181,8 @@ def main():
             problems.append(f"no routing obstruction covers the notch on {layer.getName()}")
     report("keep-outs", problems)
 
-    # Pins: figures on the vertical inner edge on M4, the rest on the horizontal inner edge on M5, on track
-    # in the tile and when the tile is placed MX at a y on the die grid
+    # Check pin edges, layers and tracks
+    # Figure pins must also land on track when the tile is placed MX at a y on the die grid.
     problems = []
     pin_count = 0
     grids = {}
@@ -227,7 +228,7 @@ def main():
                 problems.append(f"{name} is not on the notch's horizontal inner edge")
             if not on_track(centre, grids[EDGE_LAYER][0]):
                 problems.append(f"{name} is off the {EDGE_LAYER} tracks")
-    # Signal pins keep clear of the supply straps on their layer
+    # Keep pins clear of straps
     straps = []
     for net in block.getNets():
         for wire in net.getSWires():
@@ -246,7 +247,7 @@ def main():
     print(f"check_floorplan: {pin_count} signal pins")
     report("pins", problems)
 
-    # Routing layers: no signal wire, supply wire or pin above the top layer, and no signal wire in the notch
+    # Check routing layers and notch
     problems = []
     for net in block.getNets():
         for wire in net.getSWires():
@@ -280,7 +281,7 @@ def main():
     print(f"check_floorplan: {len(routed)} routed nets")
     report("routing layers", problems)
 
-    # Scan chains: trace each from scan_in to scan_out through buffers
+    # Trace the scan chains
     problems = []
     scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
     plain_flops = [inst.getName() for inst in block.getInsts()
@@ -288,7 +289,7 @@ def main():
     problems.extend(f"{name} is a flop without scan" for name in plain_flops)
 
     def loads_through_buffers(net, seen):
-        """Input pins on a net, followed through buffers."""
+        """Find input pins through buffers"""
         found = []
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
@@ -347,7 +348,7 @@ def main():
     if lengths and max(lengths) - min(lengths) > 1:
         problems.append(f"chains of {min(lengths)} to {max(lengths)} flops are not balanced within one flop")
 
-    # Every scan enable reaches the scan_en port
+    # Check SE pins reach scan_en
     scan_enable = block.findBTerm("scan_en")
     enabled = set()
     if scan_enable and scan_enable.getNet():

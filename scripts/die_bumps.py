@@ -38,13 +38,13 @@ def main():
     height = die.dy() / dbu
     spine = odb.dbIntProperty.find(block, "die_spine_center")
     if spine is None:
-        fail("no die_spine_center property; the database is not from the die floorplan")
+        fail("no die_spine_center property, which the die floorplan sets")
     spine_center = spine.getValue() / dbu
     log(f"die {width:.3f} x {height:.3f} um, spine centre at y {spine_center:.3f} um")
 
-    # Place the bump columns symmetric about the die centre, as many as cover the width at the
-    # pitch, so that the outer columns stand between a quarter and three quarters of a pitch
-    # from the edges
+    # Centre the bump columns on the die
+    # Rounding the column count leaves the outer columns a quarter to three quarters of a pitch
+    # from the edges.
     columns = round(width / BUMP_PITCH)
     first_x = width / 2 - (columns - 1) * BUMP_PITCH / 2
     if first_x < PAD_SIZE / 2 + PAD_MARGIN:
@@ -117,7 +117,7 @@ def main():
                 out.write(f"sources.{net_name} = [{entries}]\n")
         log(f"wrote {args.toml}")
 
-    # Write pad squares for the flow's own drop analysis
+    # Write pads for the flow's drop analysis
     if args.vsrc:
         for net_name, voltage in (("VDD", f"{args.supply:g}"), ("VSS", "0")):
             path = f"{args.vsrc}_{net_name}.csv"

@@ -1,7 +1,5 @@
 # Flat die static drop
 
-# Run it from the repository with openroad -no_init -no_splash -threads 4 -exit scripts/flat_ir.tcl.
-
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -20,8 +18,9 @@ proc require {path} {
   }
 }
 
-# Solve the flat die from its bumps, or with FLAT_IR_MODE=tile the tile alone from its M6 pins as
-# signoff's ir check does, which must then give that check's figure
+# Choose die or tile mode
+# The tile mode solves the tile alone from its M6 pins, as signoff's ir check does, and must give
+# that check's figure.
 set mode [setting FLAT_IR_MODE die]
 if {$mode ni {die tile}} {
   fail "FLAT_IR_MODE is $mode, not die or tile"
@@ -69,7 +68,7 @@ if {$mode eq "die"} {
   puts "flat_ir: tile $tile_path alone, fed at its M6 pins, at $scale times the peak power"
 }
 
-# Read a power table of signoff's power run, watts and cell by instance
+# Read signoff's power table
 proc read_power {path} {
   set powers [dict create]
   set cells [dict create]
@@ -128,10 +127,9 @@ dict for {name power} $tile_powers {
 puts [format "flat_ir: %d tile instances draw %.3f mW at 1.0 times, from %s" [dict size $tile_powers] \
   [expr {$tile_total * 1e3}] $tile_power_path]
 
-# Raise the tile to the peak stream's power
-# signoff's table comes from the testbench's workload run. With FLAT_IR_PEAK set to the summary of
-# scripts/peak_streams.py, every tile instance is scaled so that the tile draws the peak stream's
-# total, with the workload's spread over the cells.
+# Scale the tile to the peak stream
+# Signoff's table comes from the testbench's workload run. FLAT_IR_PEAK names the summary of
+# peak_streams.py, and each tile instance is scaled to the peak total with the workload's spread.
 set peak_path [setting FLAT_IR_PEAK ""]
 if {$peak_path ne ""} {
   require $peak_path
@@ -150,9 +148,8 @@ if {$peak_path ne ""} {
 }
 
 # Open the database to be solved
-# Read no Liberty. The solver adds the timer's power of every cell to the power set here, so a
-# session with Liberty counts each cell twice, the second time at the timer's default activity
-# when no constraints are read.
+# Read no Liberty. With Liberty loaded, the solver adds the timer's power of each cell to the power
+# set here and counts every cell twice, the second time at the default activity.
 if {$mode eq "die"} {
   read_db $die_path
 } else {
@@ -182,7 +179,8 @@ if {$layers_set != 15} {
   fail "$kit/setRC.tcl gives $layers_set layer resistances, not the 15 of M1 to M7 and V1 to V8"
 }
 
-# The kit gives M8 and M9 none. Use the die grid estimate's 0.01 kOhm/um, near M6 and M7 per square.
+# Set M8 and M9 by estimate
+# The kit gives them no resistance. The die grid estimate of 0.01 kOhm/um is near M6 and M7 per square.
 foreach name {M8 M9} {
   set layer [$tech findLayer $name]
   $layer setResistance [expr {0.01 * 1e3 * [$layer getWidth] / $dbu}]
@@ -193,7 +191,7 @@ foreach name {M1 M2 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 }
 puts "flat_ir: ohm a square or a cut: [join $resistances {, }]"
 
-# Read each net's bump pads and check that every pad lands on an M9 strap of its net
+# Read and check the bump pads
 set layout_lines {}
 if {$mode eq "die"} {
   set bumps [setting FLAT_IR_BUMPS ""]
@@ -270,7 +268,7 @@ if {$mode eq "die"} {
         fail "block [$inst getName] is a [[$inst getMaster] getName], not the tile [$tile_block getName]"
       }
       if {[$inst getOrient] ni {R0 MX}} {
-        fail "tile [$inst getName] is placed [$inst getOrient]; only R0 and MX are mapped"
+        fail "tile [$inst getName] is placed [$inst getOrient], but only R0 and MX are mapped"
       }
       set box [$inst getBBox]
       if {[$box getDX] != [$tile_box dx] || [$box getDY] != [$tile_box dy]} {
@@ -285,7 +283,7 @@ if {$mode eq "die"} {
     fail "the die holds [llength $tiles] tiles, not 8"
   }
 
-  # List the top's own cells before the copies join them
+  # List the top cells before copying
   set top_cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -303,7 +301,7 @@ if {$mode eq "die"} {
     return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]]
   }
 
-  # Make a die via for each block via of the tile grid, under a name of its own
+  # Copy the tile grid's block vias
   set via_fields {XCutSize YCutSize XCutSpacing YCutSpacing XTopEnclosure YTopEnclosure XBottomEnclosure
     YBottomEnclosure NumCutRows NumCutCols XOrigin YOrigin XTopOffset YTopOffset XBottomOffset YBottomOffset}
   set die_vias [dict create]
@@ -338,7 +336,7 @@ if {$mode eq "die"} {
     }
   }
 
-  # Copy each tile's supply wires and vias into the die's nets
+  # Copy the tile supply shapes
   # A via is placed unchanged at its mirrored centre, which holds for the symmetric vias above.
   set copied_shapes 0
   foreach tile $tiles {
@@ -366,7 +364,7 @@ if {$mode eq "die"} {
   }
   puts "flat_ir: $copied_shapes supply shapes and [dict size $die_vias] via kinds copied from [llength $tiles] tiles"
 
-  # Copy the tile cells that draw power, mirrored with their tile, onto the die's supplies
+  # Copy the tile cells that draw power
   set tile_cells {}
   set tile_area 0.0
   dict for {name power} $tile_powers {
@@ -417,7 +415,7 @@ if {$mode eq "die"} {
   puts [format "flat_ir: %d cells of %.1f um2 copied into each tile, %d in all" \
     [llength $tile_cells] $tile_area [expr {[llength $powers] / 2}]]
 
-  # Give the top's cells their power
+  # Set the top cell power
   # Without signoff's power table of the top, each top cell draws the tile's mean power per
   # cell area, which overstates the spine's registers and buffers.
   set top_total 0.0
@@ -492,7 +490,7 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Report the worst drop of each rail and tile, and draw the maps
+# Report drops and draw maps
 if {[catch {exec /usr/bin/python3 scripts/flat_ir_map.py --layout $out/layout.csv --voltages $out \
     --supply $supply --limit $limit_pct --out $out >@ stdout 2>@ stderr}]} {
   fail "the drop exceeds the limit, or its figures could not be read"

@@ -152,7 +152,7 @@ def draw_map(path, net, points, drops, worst, supply, die, tiles, bumps):
     scale = WIDTH_PX / (x1 - x0)
     height = max(1, round((y1 - y0) * scale))
 
-    # Take the worst drop of the pins in each bin of at least BIN_UM, north up
+    # Bin the worst pin drops
     step = max(1, round(BIN_UM * scale))
     bin_columns = -(-WIDTH_PX // step)
     bin_rows = -(-height // step)
@@ -161,7 +161,7 @@ def draw_map(path, net, points, drops, worst, supply, die, tiles, bumps):
     bins = numpy.full((bin_rows, bin_columns), -1.0)
     numpy.maximum.at(bins, (rows, columns), drops)
 
-    # Fill empty bins between pins from their neighbours, twice
+    # Fill empty bins from neighbours
     for _ in range(2):
         padded = numpy.pad(bins, 1, constant_values=-1.0)
         neighbours = numpy.max([padded[1 + dy:1 + dy + bin_rows, 1 + dx:1 + dx + bin_columns]
@@ -217,7 +217,7 @@ def main():
         worst_index = int(numpy.argmax(drops))
         worst = float(drops[worst_index])
         if worst <= 0:
-            fail(f"{net} shows no drop; the solver had no current")
+            fail(f"{net} shows no drop, because the solver had no current")
         log(f"{net}: {len(drops)} pins")
 
         # Find each tile's worst pin

@@ -1,11 +1,6 @@
 # Flat die timing
 
-# Link both levels' routed netlists, read the die's parasitics for the top and the tile's for each
-# of its eight instances, and time each mode in a session of its own, because a port delay that
-# counts from a reference pin cannot be replaced by the next mode's. Run it from the repository
-# with sta -no_init -exit scripts/flat_timing.tcl.
-
-# Take each level from a signoff output (layout/final.v, parasitics/SS.spef and FF.spef) or a flow build
+# Set the input folders
 set top_dir [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "build/rast_top"}]
 set tile_dir [expr {[info exists ::env(FLAT_TILE)] ? $::env(FLAT_TILE) : "build/rast_tile"}]
 set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat_timing"}]
@@ -14,7 +9,8 @@ set views [expr {[info exists ::env(FLAT_VIEWS)] ? $::env(FLAT_VIEWS) : ""}]
 set corners {slow fast}
 file mkdir $out
 
-# Run each mode in a session of its own
+# Run each mode in a separate session
+# A port delay that counts from a reference pin cannot be replaced by the next mode's.
 if {[llength $modes] > 1} {
   set failed 0
   foreach mode $modes {
@@ -29,7 +25,7 @@ if {[llength $modes] > 1} {
 set mode $modes
 sta::set_thread_count 6
 
-# Netlist and parasitics of a level, from a signoff output or a flow build
+# Find a level's netlist and SPEF
 proc level_files {dir corner} {
   if {[file exists $dir/layout/final.v]} {
     return [list $dir/layout/final.v $dir/parasitics/[dict get {slow SS fast FF} $corner].spef]
@@ -48,7 +44,7 @@ foreach dir $dirs {
   }
 }
 
-# Kit views at each corner, every flavour that either level uses
+# Read the kit views
 set kit /opt/orfs/flow/platforms/asap7/lib/NLDM
 define_corners {*}$corners
 foreach corner $corners {
@@ -62,7 +58,7 @@ foreach corner $corners {
   }
 }
 
-# Link the die with the tile's own netlist in place of its view, or with the view itself to compare
+# Link the die with tile netlists or views
 if {$views eq ""} {
   puts "flat: $mode, top from $top_dir, tile from $tile_dir"
   read_verilog [lindex [level_files $tile_dir slow] 0]
@@ -82,10 +78,10 @@ link_design rast_top
 set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == rast_tile" *] {get_full_name $cell}]]
 puts "flat: [llength [get_cells -hierarchical *]] instances, tiles [join $tiles {, }]"
 
-# Parasitics, the tile's under each instance
-# Each read with -corner replaces that corner's parasitics, so that only the last tile kept its
-# wires. The slow and fast files come from one set of RC rules and are the same, so one set of
-# files is read for every corner, and the reads add up.
+# Read the parasitics
+# A read with -corner replaces that corner's parasitics and would keep only the last tile's wires.
+# Because the slow and fast files come from one set of RC rules and are the same, each file is
+# read once for all corners, where the reads add up.
 foreach corner $corners {
   foreach dir $dirs {
     if {[catch {exec cmp -s [lindex [level_files $dir slow] 1] [lindex [level_files $dir $corner] 1]}]} {
@@ -102,7 +98,7 @@ if {$views eq ""} {
 }
 report_parasitic_annotation
 
-# The die's constraints for this mode, with the built tree
+# Read the die constraints
 set ::clock_tree_built 1
 read_sdc constraints/rast_top_$mode.sdc
 set_propagated_clock [all_clocks]
@@ -124,7 +120,7 @@ foreach corner $corners {
   report_checks -path_delay min -scenes $corner -digits 1 -format end -group_path_count 20 >> $report
 }
 
-# Paths across a tile's edge
+# Report paths across tile edges
 foreach corner $corners {
   foreach side {max min} {
     report_checks -path_delay $side -scenes $corner -digits 1 -format end -group_path_count 5 \
@@ -133,8 +129,9 @@ foreach corner $corners {
       -through [get_pins -of_objects [get_cells $tiles] -filter "direction == output"] >> $report
   }
 }
-# Worst slack through each tile's port groups, setup at the slow corner and hold at the fast one,
-# which the same run with the views gives for comparison
+
+# Report slack by tile port group
+# A run with the views gives the same lines for comparison.
 foreach tile $tiles {
   foreach group {rst_n fig_valid fig_data pix_ready scan_in scan_en fig_ready pix_valid pix_last pix_data scan_out} {
     set pins [get_pins -quiet $tile/$group*]
@@ -150,12 +147,12 @@ foreach tile $tiles {
   }
 }
 
-# The views hide the tile's registers, so a run with them ends here
+# Stop here with views, which hide the tile's registers
 if {$views ne ""} {
   exit 0
 }
 
-# Clock arrival at each level's registers, late at the slow corner and early at the fast one
+# Report clock arrival by level
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   set level [expr {[regexp {^(u_tile[0-9]+)/} [get_full_name $pin] -> tile] ? "tile" : "top"}]
@@ -178,9 +175,9 @@ foreach level {top tile} {
 }
 puts "flat: wrote $report"
 
-# Judge the paths between registers
-# Port paths are left to each level's sign-off: in the flat design the reference register of the
-# port delays is chosen among the registers of both levels, so their budgets move.
+# Judge register-to-register paths
+# Port paths are left to each level's sign-off. In the flat design the reference register of the
+# port delays is chosen among the registers of both levels, which moves their budgets.
 set failed 0
 set launch [all_registers -clock_pins]
 set capture [all_registers -data_pins]

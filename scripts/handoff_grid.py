@@ -20,12 +20,13 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 # Solve voltage of signoff's drop check and of the flat run (typical corner)
 SUPPLY = 0.7
 
-# The specification's drop limits: each level's share at 1.0 times, the whole die at 1.25 times
+# Drop limits in percent
+# The level shares apply at 1.0 times the peak power and the flat limit at 1.25 times.
 LIMITS = {"rast_tile": 0.8, "rast_top": 1.6, "flat": 3.0}
 
 PICTURE_LAYERS = {"rast_tile": ("M5", "M6"), "rast_top": ("M7", "M8", "M9")}
 
-# Feed points closer than this belong to one bump; bumps stand 50 um apart
+# Group feed points closer than this into one bump (bump pitch 50 um)
 BUMP_GAP_UM = 10.0
 
 
@@ -66,7 +67,7 @@ def open_block(path):
     return database, chip.getBlock()
 
 
-# Notch of the tile in its own frame, from the placement blockage in its top-left corner
+# Find the tile's notch
 def tile_notch(block):
     die = block.getDieArea()
     for blockage in block.getBlockages():
@@ -76,7 +77,7 @@ def tile_notch(block):
     raise Failure("no placement blockage marks the tile's notch in its top-left corner")
 
 
-# Straps and rails of both supplies, by layer
+# Collect supply shapes by layer
 def supply_shapes(block):
     shapes = collections.defaultdict(list)
     vias = []
@@ -100,7 +101,7 @@ def mode(values):
     return collections.Counter(values).most_common(1)[0][0] if values else None
 
 
-# Width, pitch, count and length of the straps on each layer
+# Tabulate straps by layer
 def strap_table(block, shapes):
     dbu = block.getDbUnitsPerMicron()
     tech = block.getDataBase().getTech()
@@ -127,7 +128,7 @@ def strap_table(block, shapes):
         if not centres["VDD"] or not centres["VSS"]:
             raise Failure(f"{layer} carries only one supply")
 
-        # Pitch between straps of one net, and the distance from each VSS strap to the nearest VDD strap
+        # Find pitch and VSS offset
         pitch = mode([round(b - a) for a, b in zip(centres["VDD"], centres["VDD"][1:])])
         offsets = [round(min(abs(centre - value) for value in centres["VDD"])) for centre in centres["VSS"]]
         rows.append({
@@ -143,7 +144,7 @@ def strap_table(block, shapes):
     return rows
 
 
-# Cut pitches that the grid script sets, by the pair of layers it joins
+# Read the grid script's cut pitches
 def set_cut_pitches(script):
     pitches = []
     for line in require(script).read_text().splitlines():
@@ -153,7 +154,7 @@ def set_cut_pitches(script):
     return pitches
 
 
-# Via arrays by the layers they join and their cut pattern
+# Tabulate via arrays
 def via_table(block, vias, script):
     dbu = block.getDbUnitsPerMicron()
     tech = block.getDataBase().getTech()
@@ -186,7 +187,7 @@ def via_table(block, vias, script):
     return rows
 
 
-# Worst drop of each rail in signoff's drop check
+# Read signoff's worst drops
 def signoff_drop(folder, limit):
     rows = []
     for net_name in ("VDD", "VSS"):
@@ -211,7 +212,7 @@ def signoff_drop(folder, limit):
     return rows
 
 
-# Worst drop of each rail in the flat run's voltage files, with the tile that holds it
+# Read the flat run's worst drops
 def flat_drop(folder):
     rows = []
     for net_name in ("VDD", "VSS"):
@@ -246,7 +247,7 @@ def flat_drop(folder):
     return rows
 
 
-# Bumps of the sign-off configuration: feed points grouped into pads, matched to the die's bump map
+# Match feed points to bump pads
 def bump_sites(bumps_path, database_path):
     sources = tomllib.loads(require(bumps_path).read_text()).get("power", {}).get("sources", {})
     groups = {}
@@ -265,7 +266,7 @@ def bump_sites(bumps_path, database_path):
             clusters.append(merged)
         groups[net_name] = clusters
 
-    # Pad centres from the die floorplan, written by the project's bump script
+    # Read pads from the die floorplan
     with tempfile.TemporaryDirectory() as folder:
         prefix = pathlib.Path(folder) / "bumps"
         result = subprocess.run(["openroad", "-python", "-no_splash", "-exit", str(ROOT / "scripts/die_bumps.py"),
@@ -278,7 +279,7 @@ def bump_sites(bumps_path, database_path):
                 x, y, size, _ = (float(value) for value in line.split(","))
                 pads.append((net_name, x, y, size))
 
-    # Every group of feed points must lie on one pad of its own net
+    # Check each group lies on one pad
     for net_name, clusters in groups.items():
         own = [pad for pad in pads if pad[0] == net_name]
         if len(clusters) != len(own):

@@ -1,15 +1,13 @@
 # Power grid picture
 
-# Run it with: klayout -zz -r scripts/handoff_grid_png.py -rd shapes=CSV -rd out=PNG [-rd width=2400]
-# The shapes come from scripts/handoff_grid.py.
-
 import sys
 
 import pya
 
+# Read shapes (from handoff_grid.py), out and width from klayout -rd
 width_px = int(width) if "width" in globals() else 2400
 
-# Colours of each net and layer
+# Colours by layer and net
 COLOURS = {
     ("M5", "VDD"): 0xc05050, ("M5", "VSS"): 0x5070c0,
     ("M6", "VDD"): 0xf0a040, ("M6", "VSS"): 0x40c0d0,
@@ -44,7 +42,7 @@ def box(x0, y0, x1, y1):
     return pya.DBox(float(x0), float(y0), float(x1), float(y1))
 
 
-# Write text as polygons, so that it scales with the picture
+# Draw text as polygons to scale with the picture
 def label(name, text, x, y, height):
     glyphs = pya.TextGenerator.default_generator().text(text, layout.dbu, height / 0.7)
     top.shapes(layer_of(name)).insert(glyphs.moved(round(x / layout.dbu), round(y / layout.dbu)))
@@ -84,7 +82,7 @@ for number, line in enumerate(lines, 1):
 if die is None or not counts:
     fail(f"{shapes} has no die outline or no straps")
 
-# Draw the outline: the tile's L, or each tile's L in the die
+# Draw each tile's L
 outline = layer_of("outline")
 notches = list(top.shapes(layer_of("notch")).each())
 for name, area in tiles or [("", die)]:
@@ -133,7 +131,8 @@ def show(name, colour, dither, width=1):
     view.insert_layer(view.end_layers(), node)
 
 
-# Draw the wide die straps as outlines only, so that the layers below them stay visible
+# Draw M8 and M9 as outlines
+# The wide die straps would otherwise hide the layers below them.
 for layer, net in sorted(COLOURS):
     if layer in ("M8", "M9"):
         show(f"{layer} {net}", COLOURS[layer, net], 1, 1 if layer == "M8" else 2)

@@ -54,7 +54,7 @@ def git(*arguments):
     return result.stdout
 
 
-# The sign-off run of a level: its label and the files it judged, or none
+# Sign-off run of one level
 class Judgement:
     def __init__(self, level, folder):
         self.level = level
@@ -73,8 +73,8 @@ class Judgement:
         counts = ", ".join(f"{count} {status}" for status, count in statuses.most_common())
         self.run = f"{level} sign-off, {shown(self.report)} ({stamp(self.report)}): {verdict} ({counts})"
 
-    # How a gathered file stands to this run: key names the judged file that the gathered file is
-    # (itself) or was written from
+    # Compare a gathered file with this run
+    # The key names the judged file that the gathered file is (itself) or was written from.
     def state(self, key, actual, itself):
         if self.inputs is None:
             return "not judged"
@@ -100,7 +100,7 @@ def main():
     folders = {"rast_tile": pathlib.Path(args.tile), "rast_top": pathlib.Path(args.top)}
     judgements = {level: Judgement(level, args.signoff) for level in folders}
 
-    # List the views of each level: source, name in the hand-off, judged file behind it
+    # List each level's views
     entries = []
 
     def add(source, name, run, states):
@@ -178,7 +178,7 @@ def main():
             shutil.copyfile(entry["source"], target)
     say(f"gathered {len(entries)} files in {shown(out)}")
 
-    # State each file against the run that judged or measured it
+    # Compare each file with its run
     modified = set(git("status", "--porcelain", "--untracked-files=all").splitlines())
     changed = {line[3:] for line in modified}
     rows = []
@@ -204,7 +204,7 @@ def main():
             states.append("changed since the commit")
         rows.append([entry["name"], target.stat().st_size, sha256(target), str(source), entry["run"], "; ".join(states)])
 
-    # Every file in the hand-off folder is listed
+    # Reject unlisted files
     listed = {entry["name"] for entry in entries}
     strays = sorted(str(path.relative_to(out)) for path in out.rglob("*")
                     if path.is_file() and str(path.relative_to(out)) not in listed | {"manifest.csv"})

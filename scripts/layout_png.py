@@ -1,10 +1,8 @@
 # Layout picture
 
-# Run it with: klayout -zz -r scripts/layout_png.py -rd gds=GDS -rd out=PNG [-rd width=1200]
-# The supply straps on M7 to M9 cover the whole die, so the picture shows M1 to M6.
-
 import pya
 
+# Read gds, out and width from klayout -rd
 width_px = int(width) if "width" in globals() else 1200
 view = pya.LayoutView()
 view.load_layout(gds, False)
@@ -13,7 +11,8 @@ layout = view.cellview(0).layout()
 box = view.cellview(0).cell.dbbox()
 height_px = max(200, int(width_px * box.height() / box.width()))
 
-# Show the metal up to M6
+# Show M1 to M6 only
+# The supply straps on M7 to M9 cover the whole die and would hide the cells.
 view.clear_layers()
 colours = {"M1": 0x4060c0, "M2": 0x40a0e0, "M3": 0x40c080, "M4": 0xc0c040, "M5": 0xe08040, "M6": 0xc04080}
 numbers = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60}

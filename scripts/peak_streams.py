@@ -20,7 +20,8 @@ STREAMS = ["workload", "peak_halves", "peak_stripes", "peak_checker", "peak_wind
 PERIOD_NS = 0.909
 THREADS = 3
 
-# The signoff check of the finished tile must see activity on this share of the pins, so the streams do too
+# Require activity on this share of the pins
+# Signoff's power check of the finished tile applies the same share.
 ANNOTATED_SHARE = 0.95
 
 # Kit Liberty groups, as the flow reads them
@@ -65,7 +66,8 @@ module peak_dump;
 endmodule
 """
 
-# Trace the netlist tile alone. Turning tracing off by file also drops the cells of the netlist.
+# Trace only the netlist tile, by scope
+# Turning tracing off by file would also drop the cells of the netlist.
 TRACE_CONFIG = """\
 `verilator_config
 tracing_off -scope "peak_dump*"
@@ -136,7 +138,7 @@ def netlist_copy(netlist, path):
 
 
 def top_copy(path):
-    """The die with u_tile0 taken from the netlist and its scan inputs held low."""
+    """Write the die with a netlist u_tile0 and its scan inputs low"""
     text = need(ROOT / "rtl/top/rast_top.sv", "die RTL").read_text()
     start = text.find("rast_tile u_tile0 (")
     if start < 0 or text.count("rast_tile u_tile0 (") != 1:
@@ -179,7 +181,8 @@ def build_simulation(netlist, work):
         say("simulation build is up to date")
         return binary
 
-    # Compile the C++ without optimisation: the build then takes minutes instead of twenty, the runs a little longer
+    # Compile the C++ at -O0, which cuts the build from about twenty minutes to a few.
+    # The runs take a little longer.
     command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "peak_dump", "--Mdir", str(work / "obj"),
                "--build-jobs", str(THREADS), "--threads", "1",
@@ -230,7 +233,7 @@ def simulate(binary, stream, run_dir, work):
 
 
 def cut_window(vcd, path, first_ns, last_ns):
-    """Copy the changes between two times into a file of their own, starting from every value at the first."""
+    """Copy the changes between two times, starting from all values at the first"""
     scale = None
     values = {}
     header = []
@@ -308,7 +311,7 @@ ANNOTATION_LINE = re.compile(r"^(vcd|unannotated|clock|constant|input|user|propa
 
 
 def parse_power(name, lines):
-    """Figures of one stream from the report lines between its markers; any other line fails."""
+    """Parse one stream's power report, failing on any unknown line"""
     groups = {}
     annotation = {}
     for line in lines:
@@ -416,7 +419,7 @@ def main():
         say(f"FAIL: {error}")
         return 1
 
-    # Table of the measured window, with the whole run beside it
+    # Print the power table
     reference = results["workload:window"]["total"] if "workload:window" in results else None
     print()
     print(f"{'stream':<14} {'internal':>9} {'switching':>9} {'leakage':>8} {'total':>8} {'vs workload':>11} {'whole run':>9}")
@@ -431,8 +434,8 @@ def main():
         if peak is None or window["total"] > results[f"{peak}:window"]["total"]:
             peak = stream
     print()
-    say(f"typical corner, period {PERIOD_NS} ns, activity of dut.u_tile0 over the testbench's measured window; "
-        f"whole run for comparison with signoff's power check")
+    say(f"typical corner, period {PERIOD_NS} ns, activity of dut.u_tile0 over the testbench's measured window, "
+        f"with the whole run for comparison with signoff's power check")
     say(f"peak: {peak} at {results[f'{peak}:window']['total']:.2f} mW a tile")
     summary = ROOT / args.work / "peak.txt"
     summary.write_text(f"peak_stream {peak} window_mw {results[f'{peak}:window']['total']:.4f}\n"

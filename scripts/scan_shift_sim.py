@@ -36,7 +36,7 @@ def say(message):
     print(f"scan: {message}", flush=True)
 
 
-# Paths inside the checkout are shown relative to it
+# Show paths relative to the checkout
 def shown(path):
     path = pathlib.Path(os.path.abspath(path))
     return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
@@ -44,7 +44,7 @@ def shown(path):
 
 # Netlist choice
 
-# The last stage output that is not older than the stages before it
+# Pick the last up-to-date stage
 def newest_database(block, report=say):
     folder = ROOT / "build" / block
     chosen = None
@@ -65,7 +65,7 @@ def newest_database(block, report=say):
     return chosen
 
 
-# The netlist written beside a database, else one written from it (default: the newest database)
+# Find or write a block netlist
 def block_netlist(block, work, database=None):
     if database is None:
         database = newest_database(block)
@@ -132,7 +132,7 @@ def tokens(path):
         position = match.end()
 
 
-# Module statements as token lists
+# Split modules into statements
 def statements(path):
     current = []
     for kind, value, line in tokens(path):
@@ -213,7 +213,7 @@ def declare(module, values):
             module.direction[name] = kind
 
 
-# Named connections as {pin: tokens}
+# Read named connections
 def pin_list(values):
     pins = {}
     index = 0
@@ -241,7 +241,7 @@ def pin_list(values):
     return pins
 
 
-# Single-bit nets of an expression, most significant first
+# Expand to bits, MSB first
 def bits(module, expression):
     if not expression:
         return []
@@ -288,7 +288,7 @@ def port_bits(module, port):
     return [port]
 
 
-# Driver of every net of one module
+# Net drivers and loads
 class Connectivity:
 
     def __init__(self, module, pins, modules):
@@ -362,7 +362,7 @@ class Connectivity:
 
 # Chain tracing
 
-# Scan loads behind a net, through buffers and inverters: flop SI pins, tile scan inputs and scan output ports
+# Find scan loads through buffers
 def scan_loads(connectivity, net, scan_cells):
     found = []
     pending = [(net, 0)]
@@ -393,7 +393,7 @@ def load_name(load):
     return pin if kind == "port" else f"{name}/{pin}"
 
 
-# Follow each scan_in bit forward through flops, buffers, inverters and tile chains to a scan_out bit
+# Trace each chain to scan_out
 def trace_chains(module, connectivity, chains, tile_chains, scan_cells):
     results = []
     errors = []
@@ -463,7 +463,7 @@ def describe(result):
 
 # Fault injection
 
-# Character span of the statement that begins on a line
+# Find a statement's text span
 def statement_span(text, line):
     start = 0
     for _ in range(line - 1):
@@ -471,7 +471,7 @@ def statement_span(text, line):
     return start, text.index(";", start)
 
 
-# Write a copy of the netlist with one flop of chain 0 broken, to see the check fail
+# Break one flop of chain 0
 def inject_fault(fault, block, netlist, tile_netlist, work, pins):
     modules = {}
     for path in [tile_netlist, netlist] if tile_netlist else [netlist]:
@@ -481,7 +481,7 @@ def inject_fault(fault, block, netlist, tile_netlist, work, pins):
     scan_cells = {cell for cell, directions in pins.items() if "SI" in directions and "SE" in directions}
     lines = {name: line for _, name, _, line in module.instances}
 
-    # Walk chain 0 through the level's own flops up to its first tile or its end
+    # Walk chain 0 to its first tile
     order = []
     net = connectivity.net("scan_in[0]")
     while True:
@@ -527,8 +527,8 @@ def build_verilator(block, tag, chains, netlists, models, work):
                "--threads", "1", "--build-jobs", str(THREADS), "--verilate-jobs", str(THREADS),
                "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2", "--Mdir", str(obj)]
 
-    # Verilate the tile once, as a hierarchical block, for the die. Flattened, the eight tiles keep Verilator's
-    # own passes busy for about 17 minutes, where the whole build takes about 3 minutes this way.
+    # Verilate the tile once as a hierarchical block for the die. Flattening the eight tiles keeps
+    # Verilator busy for about 17 minutes, while the whole build takes about 3 minutes this way.
     if block != TILE:
         config = work / "tile_block.vlt"
         config.write_text(f'`verilator_config\nhier_block -module "{TILE}"\n')
@@ -613,7 +613,8 @@ def read_shift_log(log, chains):
     return inputs, outputs
 
 
-# Measure length and inversion at the step from the 0 flush to the 1 flush, then compare every later bit
+# Measure and compare one chain
+# Length and inversion come from the step between the 0 and 1 flushes.
 def measure(chain, inputs, outputs):
     stream_in = [cycle[chain] for cycle in inputs]
     stream_out = [cycle[chain] for cycle in outputs]
@@ -673,7 +674,7 @@ def check_level(block, tag, netlists, tile_netlist, work, models, pins, simulato
     for result in results:
         say(f"{block} chain {result['chain']}: traced {describe(result)}")
 
-    # Every flop of the level is on a chain
+    # Check every flop is chained
     flops = [(cell, name) for cell, name, _, _ in module.instances if cell in flop_cells]
     plain = [name for cell, name in flops if cell not in scan_cells]
     loose = [name for cell, name in flops if cell in scan_cells and name not in on_chain]
@@ -683,7 +684,7 @@ def check_level(block, tag, netlists, tile_netlist, work, models, pins, simulato
     if loose:
         failures.append(f"{len(loose)} scan flops are on no chain (first {loose[0]})")
 
-    # Each die chain runs through its own two tile chains, with top flops ahead of them and after them
+    # Check each die chain's tile chains
     if block != TILE:
         for result in results:
             chain = result["chain"]
@@ -693,7 +694,7 @@ def check_level(block, tag, netlists, tile_netlist, work, models, pins, simulato
             if result["length"] is not None and labels != expected:
                 failures.append(f"chain {chain} runs through {' + '.join(labels) or 'no tile'}, not {' + '.join(expected)}")
 
-    # A level without scan flops is not stitched yet, and its shift says nothing
+    # Stop on an unstitched level
     if flops and len(plain) == len(flops):
         failures.append("no flop of the level is a scan flop, so its chains are not stitched")
         return failures, {}
@@ -705,7 +706,7 @@ def check_level(block, tag, netlists, tile_netlist, work, models, pins, simulato
                                longest, simulator)
     say(f"{block}: {len(inputs)} cycles shifted through {chains} chains")
 
-    # Compare each chain's output with its input, delayed by the measured length
+    # Compare outputs with delayed inputs
     measured = {}
     for result in results:
         chain = result["chain"]
@@ -732,7 +733,7 @@ def check_level(block, tag, netlists, tile_netlist, work, models, pins, simulato
             measured[chain] = length
             say(f"{block} chain {chain}: pass, {counts}, none differ, as traced")
 
-    # Balance
+    # Check the balance
     if len(measured) == chains:
         fewest, most = min(measured.values()), max(measured.values())
         if block == TILE:
@@ -757,7 +758,7 @@ def main():
     parser.add_argument("--simulator", default="verilator", choices=["verilator", "icarus"],
                         help="verilator (two-state, fast) or icarus (four-state, hours on the die)")
     parser.add_argument("--fault", choices=FAULTS,
-                        help="break one flop of chain 0 in a copy of the block's netlist; the check must then fail")
+                        help="break one flop of chain 0 in a copy of the block's netlist (the check must then fail)")
     parser.add_argument("--work", default=str(ROOT / "build/checks/scan"), help="folder for generated files")
     args = parser.parse_args()
     work = pathlib.Path(args.work) / args.block
@@ -765,14 +766,14 @@ def main():
     started = time.time()
 
     try:
-        # Cell models
+        # Write the cell models
         cycle = args.simulator == "verilator"
         models = work.parent / ("asap7_cells_cycle.v" if cycle else "asap7_cells.v")
         count = cell_models.build(models, cycle)
         say(f"{count} cell models in {shown(models)}")
         pins = cell_models.cell_pins(models)
 
-        # Netlists
+        # Find the netlists
         if args.netlist and args.database:
             raise Failure("give either --netlist or --database")
         if args.netlist:

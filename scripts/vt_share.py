@@ -64,7 +64,7 @@ def print_masters(path):
         print(f"master {name} {count}")
 
 
-# Counts by flavour over all instances and over logic cells
+# Count by flavour
 def shares(counts, blocks):
     every = collections.Counter()
     logic = collections.Counter()
@@ -102,12 +102,12 @@ def main():
         return 0
     blocks = args.block or list(LEVELS)
     if args.file and len(blocks) != 1:
-        raise SystemExit("vt: --file needs exactly one --block")
+        raise SystemExit("vt: --file needs a single --block")
 
     failures = []
     counted = {}
     for block in blocks:
-        # Newest database of the level
+        # Find the newest database
         path = pathlib.Path(args.file) if args.file else scan_shift_sim.newest_database(block, say)
         if path is None or not path.exists():
             failures.append(f"{block}: no database or netlist to count ({path or f'build/{block}/3_place.odb or later'})")
@@ -120,14 +120,14 @@ def main():
             failures.append(f"{block}: {error}")
             continue
 
-        # Hardened blocks are levels of their own
+        # Leave out hardened blocks
         every, logic, excluded, unknown = shares(counts, set(LEVELS) - {block})
         if unknown:
             failures.append(f"{block}: {len(unknown)} masters of no known flavour ({', '.join(sorted(unknown)[:5])})")
         for name, count in excluded.items():
             say(f"{block}: {count} instances of {name} left out, counted at their own level")
 
-        # Shares
+        # Check the SLVT share
         counted[block] = (every, logic, excluded)
         for label, counter in (("all instances", every), ("logic cells", logic)):
             total = sum(counter.values())
@@ -140,7 +140,7 @@ def main():
             if slvt > args.limit:
                 failures.append(f"{block}: SLVT is {slvt:.2f}% of {label}, over {args.limit:g}%")
 
-    # Whole die, for information, since the limit holds at each level
+    # Report the whole die for information
     if "rast_tile" in counted and "rast_top" in counted:
         tiles = counted["rast_top"][2]["rast_tile"]
         for index, label in ((0, "all instances"), (1, "logic cells")):
