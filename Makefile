@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 12
 LEVELS := rast_tile rast_top
 
 .PHONY: ci bench cases check-cases model-test docs-check signoff-function signoff-early-tile signoff-early-top \
-  signoff signoff-tile signoff-top check-floorplan-final check-die-final check-flat-timing \
+  signoff build-tile build-top signoff-tile signoff-top check-floorplan-final check-die-final check-flat-timing \
   check-peak-streams check-flat-ir-tile check-flat-ir flat-timing-views handoff
 
 # Testbench on the RTL, outside signoff
@@ -65,19 +65,42 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Full sign-off from a clean checkout: both levels to GDS, signoff at each level, then the own checks.
-# Every step runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-tile signoff-top check-scan-tile check-scan-top check-xprop check-vt-tile check-vt-top check-floorplan-final check-die-final \
-  check-flat-timing check-peak-streams check-flat-ir-tile check-flat-ir
+# Full sign-off from a clean checkout: both levels to GDS, then signoff at each level and the own
+# checks, side by side where their inputs allow. Every step runs, each into its log in
+# build/signoff_steps/, and the last line counts them.
+SIGNOFF_STEPS := build-tile build-top signoff-tile signoff-top check-scan-tile check-scan-top check-xprop \
+  check-vt-tile check-vt-top check-floorplan-final check-die-final check-flat-timing check-peak-streams \
+  check-flat-ir-tile check-flat-ir
+SIGNOFF_PARALLEL ?= 4
+STEP_DIR := build/signoff_steps
 signoff:
+	@rm -rf $(STEP_DIR) && mkdir -p $(STEP_DIR)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) $(addprefix $(STEP_DIR)/,$(SIGNOFF_STEPS))
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	  if grep -qx passed $(STEP_DIR)/$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# One step: its outcome goes to a file, so that the steps after it still run
+$(STEP_DIR)/%:
+	@echo "signoff: step $* started at $$(date +%H:%M:%S)"
+	@if $(MAKE) --no-print-directory $* >$(STEP_DIR)/$*.log 2>&1; then echo passed >$@; echo "signoff: $* passed"; \
+	else echo FAILED >$@; echo "signoff: $* FAILED (log $(STEP_DIR)/$*.log)"; fi
+
+# Build the die after the tile, whose views it reads, and run every other step after both
+$(STEP_DIR)/build-top: $(STEP_DIR)/build-tile
+$(addprefix $(STEP_DIR)/,$(filter-out build-tile build-top,$(SIGNOFF_STEPS))): $(STEP_DIR)/build-top
+$(STEP_DIR)/check-flat-timing: $(STEP_DIR)/signoff-tile $(STEP_DIR)/signoff-top
+$(STEP_DIR)/check-flat-ir-tile: $(STEP_DIR)/signoff-tile
+$(STEP_DIR)/check-flat-ir: $(STEP_DIR)/signoff-tile $(STEP_DIR)/signoff-top $(STEP_DIR)/check-peak-streams
+
+build-tile:
+	$(MAKE) finish views BLOCK=rast_tile
+
+build-top:
+	$(MAKE) finish eco BLOCK=rast_top
 
 signoff-tile:
 	$(MAKE) finish views BLOCK=rast_tile
