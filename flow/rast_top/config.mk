@@ -29,10 +29,12 @@ FLOORPLAN_SETTINGS_BLOCK =
 PLACE_DENSITY = 0.60
 SETUP_SLACK_TARGET_PS = -45
 
-# Repair slew and capacitance 20% inside the limits, because routed spine nets came out up to 8%
-# over the slew limit after a repair without margin. Repeat every wire longer than 160 um, which is
-# past the 151 um below which the tool reports that repeaters add delay.
-REPAIR_DESIGN_ARGS = -slew_margin 20 -cap_margin 20 -max_wire_length 160
+# Repair slew 45% and capacitance 20% inside the limits. After a repair to 20% inside them, the
+# routed spine nets into the notches came out at up to 53.5 ps against the tile inputs' 40 ps,
+# because their drivers' own input edges were 36 to 48 ps, and kit pins at up to 343.5 ps against
+# 320 ps (die run 12). Repeat every wire longer than 160 um, which is past the 151 um below which
+# the tool reports that repeaters add delay.
+REPAIR_DESIGN_ARGS = -slew_margin 45 -cap_margin 20 -max_wire_length 160
 
 # Timing repair margins
 SETUP_MARGIN_PS = 10
