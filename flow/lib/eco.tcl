@@ -25,9 +25,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair on the routed wires, with estimates only for the nets that change, after the block's own
-# changes (eco_block_repairs in the block's eco.tcl)
-global_route -start_incremental
+# Repair on the extracted wires, after the block's own changes (eco_block_repairs in the block's
+# eco.tcl). The nets that change get estimates only.
 if {[info procs eco_block_repairs] ne ""} {
   eco_block_repairs
 }
@@ -56,62 +55,28 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells new, resized or moved"
 
-# Unroute every net whose pins changed or moved, and those of the cells beside them, whose old
-# wires can leave a pin with no access point next to a new cell (DRT-1231)
-set reach [expr {round(1.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set near $changed
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach new $changed {
-    set around [$new getBBox]
-    if {[$box xMax] > [$around xMin] - $reach && [$box xMin] < [$around xMax] + $reach
-        && [$box yMax] > [$around yMin] - $reach && [$box yMin] < [$around yMax] + $reach} {
-      lappend near $inst
-      break
-    }
+# Route every signal net again on a new global route. In a trial on die run 12, an incremental
+# global route around the kept wires left 177,249 violations after the detailed router's first
+# pass (3,920 for the same die routed from its guides), because the kept wires took the room that
+# the 7,507 changed nets needed.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-set touched {}
-foreach inst $near {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets unrouted"
 global_connect
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -congestion_report_file $build/reports/6_eco_congestion.rpt -verbose
 
-# Leave what the global router cannot spread to detailed routing, which has the free tracks of the
-# routed design to work with
-global_route -end_incremental -allow_congestion
-
-# Route in detail. The router can stop on a pin that has lost its access point (DRT-1231), also
-# on a net that was not touched: unroute that pin's net and route again. If that does not serve,
-# unroute every signal net and route the whole tile on its kept guides.
+# Route in detail. The router can stop on a pin that has lost its access point (DRT-1231): unroute
+# that pin's net and route again.
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {tee -variable route_log "detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1"} message]
   if {!$failed} {
     break
   }
-  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
     error $message
-  }
-  if {$attempt >= 3} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: $inst_name/$pin_name had no access point, every signal net unrouted"
-    continue
   }
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
