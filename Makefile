@@ -102,13 +102,14 @@ build-tile:
 build-top:
 	$(MAKE) finish eco BLOCK=rast_top
 
+# SIGNOFF_FLAGS=--record renews each level's figures in runs/signoff.csv, for a run of record
 signoff-tile:
 	$(MAKE) finish views BLOCK=rast_tile
-	signoff run signoff/rast_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/rast_tile
+	signoff run signoff/rast_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rast_tile
 
 signoff-top:
 	$(MAKE) finish eco BLOCK=rast_top
-	signoff run signoff/rast_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rast_top
+	signoff run signoff/rast_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rast_top
 
 check-scan-tile check-scan-top: check-scan-%:
 	$(MAKE) check-scan BLOCK=rast_$*
