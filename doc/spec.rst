@@ -1072,11 +1072,12 @@ counts before scan insertion and the clock tree:
    * - 3
      - 36,974
 
-Two rows are nearest to the planned 26,000 instances and are kept. The top's
-logic outside the tiles comes to about 6,900 cells (1,882 flops and 45 clock
-gates among them) against the estimate of 16,000, and nothing is added to
-reach the estimate. These counts come from the first synthesis, and the placed
-counts are recorded in the run records in runs/.
+Two rows are nearest to the planned 26,000 instances and are kept. These
+counts come from the first synthesis. The top's logic outside the tiles
+synthesizes to 6,293 cells (1,922 flops and 45 clock gates among them) at
+the frozen RTL with its later reset and scan input registers (die run 13),
+against the estimate of 16,000, and nothing is added to reach the estimate.
+The placed counts are recorded in the run records in runs/.
 
 Tile outline
 ------------
