@@ -89,9 +89,12 @@ $(STEP_DIR)/%:
 	@if $(MAKE) --no-print-directory $* >$(STEP_DIR)/$*.log 2>&1; then echo passed >$@; echo "signoff: $* passed"; \
 	else echo FAILED >$@; echo "signoff: $* FAILED (log $(STEP_DIR)/$*.log)"; fi
 
-# Build the die after the tile, whose views it reads, and run every other step after both
+# Build the die after the tile, whose views it reads. The tile's steps run while the die is built.
+TILE_STEPS := signoff-tile check-scan-tile check-vt-tile check-floorplan-final check-peak-streams check-flat-ir-tile
+TOP_STEPS := signoff-top check-scan-top check-xprop check-vt-top check-die-final
 $(STEP_DIR)/build-top: $(STEP_DIR)/build-tile
-$(addprefix $(STEP_DIR)/,$(filter-out build-tile build-top,$(SIGNOFF_STEPS))): $(STEP_DIR)/build-top
+$(addprefix $(STEP_DIR)/,$(TILE_STEPS)): $(STEP_DIR)/build-tile
+$(addprefix $(STEP_DIR)/,$(TOP_STEPS)): $(STEP_DIR)/build-top
 $(STEP_DIR)/check-flat-timing: $(STEP_DIR)/signoff-tile $(STEP_DIR)/signoff-top
 $(STEP_DIR)/check-flat-ir-tile: $(STEP_DIR)/signoff-tile
 $(STEP_DIR)/check-flat-ir: $(STEP_DIR)/signoff-tile $(STEP_DIR)/signoff-top $(STEP_DIR)/check-peak-streams
