@@ -13,8 +13,9 @@ floorplan and budgets are in the specification (Homburg-RAST specification),
 and its ports and registers in the interface document (Homburg-RAST
 interface).
 
-The die is not signed off. The tile passes its own sign-off (tile run 07),
-and the open items of the die are listed under `Known limits`_.
+The die is not signed off. The tile passes its own sign-off in the run that
+rebuilt it from an empty build folder (tile run 08), and the open items of
+the die are listed under `Known limits`_.
 
 
 What you receive
@@ -44,8 +45,8 @@ file. A file that no sign-off run has judged is marked "not judged".
      - tile
      - timing arcs referred to the ``clk`` pin, data inputs driven by a
        ``BUFx4`` and limited to 40 ps (see `Port timing`_)
-     - written from the same database, after the die of die runs 08 to 10
-       was built on earlier views without input drivers
+     - written from the same database, with the derates added back port by
+       port (see `Port timing`_)
    * - GDS
      - tile
      - full layout
@@ -58,11 +59,12 @@ file. A file that no sign-off run has judged is marked "not judged".
    * - GDS
      - die
      - full layout with the eight tiles' own GDS in it
-     - streamed in die run 12 and judged by its sign-off before any ECO
+     - streamed in die run 13 and judged by its sign-off before the ECO,
+       without ``drc`` (die run 12 passed it)
    * - netlist and SPEF
      - die
      - routed netlist of the top and its parasitics
-     - from die run 12, judged by its sign-off before any ECO
+     - from die run 13, judged by its sign-off before the ECO
    * - LEF and Liberty
      - die
      -
@@ -75,11 +77,11 @@ file. A file that no sign-off run has judged is marked "not judged".
    * - peak workload
      - die
      - five streams with their expected output, and the tile power of each
-     - measured on the finished tile (tile run 06)
+     - measured on the finished tile (tile run 08)
    * - drop maps
      - die
      - flat static drop of each rail at 1.25 times the peak power
-     - die run 11, on the die before its ECO
+     - die run 13, on the die before its ECO, with tile run 08
    * - grid and Vt figures
      - tile and die
      - tables and a picture of each level's grid, and the Vt mix
@@ -253,10 +255,10 @@ bumps, and the drop in the package and the board is yours to budget.
      - die run 12
    * - tile power on the peak stream ``peak_windows``, typical corner
      - 23.16 mW
-     - tile run 06
+     - tile run 08
    * - die power in the flat drop analysis, 1.25 times the peak
-     - 240.7 mW
-     - die run 11
+     - 242.2 mW
+     - die run 13
 
 The grid of each level, as measured in the finished databases:
 
@@ -342,20 +344,20 @@ M9 of 17 x 18 cuts at 0.114 um. The tile's vias use the kit's cut pitches.
      - Limit
      - Run
    * - tile alone from its M6 pins, 1.0 times
-     - 0.30%
-     - 0.27%
+     - 0.31%
+     - 0.28%
      - 0.8%
-     - tile run 07
+     - tile run 08
    * - top, from the bumps to the tile pins, 1.0 times
      - 0.96%
      - 0.95%
      - 1.6%
      - die run 12
    * - whole die, flat from the bumps, 1.25 times the peak
-     - 1.58% (``u_tile3``)
-     - 1.22% (``u_tile5``)
+     - 1.51% (``u_tile3``)
+     - 1.25% (``u_tile3``)
      - 3%
-     - die run 11
+     - die run 13
 
 The pictures ``rast_tile_grid.png`` (the tile's M5 and M6 straps with the
 notch) and ``rast_top_grid.png`` (the die's M7 to M9 with the bump pads) are
@@ -425,10 +427,10 @@ from a register of its own beside the notch (tile run 07).
 Cell counts and Vt mix
 ======================
 
-The tile synthesizes to 26,428 cells and holds 27,095 logic cells when
-finished (tile run 04). The die's own logic places 13,284 cells with its
+The tile synthesizes to 26,428 cells and holds 27,192 logic cells when
+finished (tile run 08). The die's own logic places 15,176 cells with its
 repeaters, clock tree and hold buffers, 1,922 of them flops and 45 clock
-gates (die run 12).
+gates (die run 13, before its ECO).
 
 .. list-table::
    :header-rows: 1
@@ -439,32 +441,33 @@ gates (die run 12).
      - SLVT
      - Netlist
    * - tile
-     - 27,095
-     - 99.08%
-     - 0.92%
-     - finished tile
+     - 27,192
+     - 98.86%
+     - 1.14%
+     - finished tile (tile run 08)
    * - die's own cells
-     - 13,284
-     - 91.68%
-     - 8.32%
-     - finished die before any ECO (die run 12)
+     - 15,176
+     - 90.89%
+     - 9.11%
+     - finished die before its ECO (die run 13)
 
 No cell of either level is RVT. Counted over all instances, with taps,
-fill and decaps, SLVT is 0.84% of the tile and 4.80% of the die's own
+fill and decaps, SLVT is 1.03% of the tile and 6.57% of the die's own
 instances. The specification's limit is 35% of the instances of each level.
 
 
 Known limits
 ============
 
-- The die has no passing sign-off run. Before any ECO its hold misses by
-  6.8 ps at FF on two scan hops, 128 pins exceed a slew limit at SS, and flat
-  timing misses setup by 1.5 ps on one path into ``u_tile7`` (die run 12).
+- The die has no passing sign-off run. Before its ECO it misses setup by
+  28.1 ps at SS on 12 paths into the east tiles, hold by 4.3 ps at FF on two
+  scan hops, and the slew limit at 199 pins, and flat timing misses setup by
+  21.3 ps and hold by 4.8 ps (die run 13).
 - The die has no LEF or Liberty view.
 - The tile pitch is not two bump pitches, so the bumps fall differently over
   each tile, and the east tiles drop most. The flat drop analysis takes M8
   and M9 at the kit's estimate of 0.4 ohm a square and the bumps as ideal
-  sources, with no bump or package resistance (die run 11).
+  sources, with no bump or package resistance (die run 13).
 - The pixel port is 128 bits wide because ``WINDOW_ROWS`` is 2. Another
   window height changes its width and the die's throughput.
 - A MODE write always reaches all tiles, and all tiles combine alike.

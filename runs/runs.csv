@@ -18,7 +18,7 @@ tile-05,rast_tile,eco,25.5,0,10.0,,0,,,,ECO trial on a copy: 16 hold buffers; in
 die-08,rast_top,route,2.5,0,10.0,0,0,,9665,,tile abstract opens four spacings round each pin (wide-metal rule 72 nm); pin access 1548 points none missing; detailed route 3835 to 0 markers in 74 min
 die-08,rast_top,signoff,11.4,0,-4.8,0,0,1465.2,9665,,first die sign-off before ECO: routing lvs power (168.1 mW) ir (0.96%) drc pass; hold -4.8 ps at 3 endpoints; 111 slew pins; clock-pin slew 82.6 ps at 7 registers; tile assertions fired before reset in gatesim; tile scan inputs differ from RTL
 die-09,rast_top,flat,-39.5,-1059.7,-4.7,,,,,,flat func timing of the routed die with parasitics on every tile (each read_spef -corner had replaced the last); tile and top registers within 6 ps; setup misses into u_tile3 and u_tile7 from view input arcs that assume a sharp edge
-tile-06,rast_tile,streams,,,,,,,,,four further legal peak streams on the finished netlist; peak_windows 23.16 mW a tile at typical, 8.4% above the workload run; workload run 20.15 mW against signoff's 20.10 mW
+tile-06,rast_tile,streams,,,,,,,,,four further legal peak streams on the finished netlist; peak_windows 23.16 mW a tile at typical; 8.4% above the workload run; workload run 20.15 mW against signoff's 20.10 mW
 die-10,rast_top,eco,12.0,0,8.3,0,0,1471.6,9737,,ECO: leaf clock buffer moved to its registers; slew and hold repair; reroute 80 min; sign-off after ECO: timing clocks gatesim drc lvs pass; 9 slew pins open; levels failed on kit cells doubled in the die GDS (stream fixed)
 tile-07,rast_tile,signoff,4.4,0,6.9,0,0,3997.8,27095,51.2,run 04's database judged again: data inputs driven through 9 fF of notch wire; views keep the data inputs' driver with a 40 ps limit; scan_en live in shift; SIGNOFF PASS 27 checks; capture check catches the test_mode mutants
 die-12,rast_top,place,33.1,0,-7.5,,,,9713,,reset register for each tile at its notch; scan inputs registered twice in the RTL; slew repaired 20% inside the limits again after timing repair; ideal clocks
@@ -28,3 +28,12 @@ die-12,rast_top,signoff,4.9,0,-6.8,0,0,,13284,,before any ECO: equiv and rtl pas
 die-12,rast_top,flat,-1.5,-1.5,-6.8,,,,,,flat setup -1.5 ps into u_tile7 from the west broadcast register; rst_n through every tile +43.6 ps or more; shift passes (hold +0.6 ps at FF)
 die-12,rast_top,eco,4.9,0,-6.8,,,,,,trial ECO with its own extraction: slew repair found nothing (wire-load models); stopped in incremental global route with GRT-0116
 die-12,rast_top,eco,,,,,,,,,second trial on a copy with sign-off's SPEF and -allow_congestion: 395 slew and 68 hold buffers; detailed route not finished at this commit; not judged
+tile-08,rast_tile,place,8.1,0,14.9,,,,,,run of record from an empty build folder; constraints with 9 fF of notch wire on each data input
+tile-08,rast_tile,route,22.9,0,8.0,0,0,4002.1,27192,51.2,global route -68.0 ps then +10.0 ps after repair; views carry the derates measured port by port
+tile-08,rast_tile,signoff,22.9,0,8.0,0,0,4002.1,27192,51.2,make signoff with --record: SIGNOFF PASS 26 checks; 4 chains of 1127-1128 flops shift; SLVT 1.03% of all instances; power 20.08 mW
+die-13,rast_top,place,15.8,0,-15.4,,,,10769,,tile views with derates; slew repaired 45% inside the limits
+die-13,rast_top,cts,-7.3,-9.2,9.8,,,,14177,,1760 hold buffers
+die-13,rast_top,route,-28.1,-134.8,-5.5,0,0,2008.1,15176,,global route -32.7 ps then -8.4 ps after repair; detailed route 127 min on 12 threads to 0 markers; slew repaired 45% inside the limits
+die-13,rast_top,signoff,-28.1,-134.8,-4.3,0,,2008.1,15176,,before the ECO without drc mutants bench coverage: setup -28.1 ps west broadcast register to u_tile7 (12 endpoints); hold -4.3 ps at 2 scan hops; 199 slew pins (worst 82.9 ps u_tile2/test_mode); equiv rtl lvs routing gatesim pass; die chains shift
+die-13,rast_top,flat,-21.3,-79.4,-4.8,,,,,,flat with tile run 08 before the ECO: setup into u_tile7 from the west broadcast register; hold on a top scan hop; shift hold -1.7 ps; flat drop at 1.25 x peak VDD 1.507% VSS 1.254%
+die-13,rast_top,eco,10.2,0,10.0,,,,,,own extraction read back as SPEF: 959 slew buffers 165 resized 54 hold buffers; new global route of every net still in overflow iterations (49 of 50) when stopped; not judged

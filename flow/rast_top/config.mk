@@ -29,12 +29,13 @@ FLOORPLAN_SETTINGS_BLOCK =
 PLACE_DENSITY = 0.60
 SETUP_SLACK_TARGET_PS = -45
 
-# Repair slew 45% and capacitance 20% inside the limits. After a repair to 20% inside them, the
-# routed spine nets into the notches came out at up to 53.5 ps against the tile inputs' 40 ps,
-# because their drivers' own input edges were 36 to 48 ps, and kit pins at up to 343.5 ps against
-# 320 ps (die run 12). Repeat every wire longer than 160 um, which is past the 151 um below which
-# the tool reports that repeaters add delay.
-REPAIR_DESIGN_ARGS = -slew_margin 45 -cap_margin 20 -max_wire_length 160
+# Repair slew and capacitance 20% inside the limits, and repeat every wire longer than 160 um, which
+# is past the 151 um below which the tool reports that repeaters add delay. A repair 45% inside the
+# slew limits made the tile inputs worse (199 pins over at SS, worst 82.9 ps, against 128 and
+# 53.5 ps at 20%). The last repeaters before those pins were BUFx2 with input edges of 55 to 75 ps,
+# which the kit's 320 ps limit allows. The ECO's new global route on that die was still removing
+# overflow after 49 extra iterations (die run 13).
+REPAIR_DESIGN_ARGS = -slew_margin 20 -cap_margin 20 -max_wire_length 160
 
 # Timing repair margins
 SETUP_MARGIN_PS = 10

@@ -8,19 +8,19 @@ each pixel to 4-bit gray, and the top gathers 32 gray pixels a cycle onto a 128-
 the blanking drivers. The die is built in ASAP7 at 1.1 GHz: eight copies of the L-shaped tile
 `rast_tile` in two mirrored rows, and the top `rast_top` in the spine between them.
 
-![The finished die of run 12, M1 to M6: eight L-shaped tiles in two mirrored rows, the top's wires entering each notch from the spine](runs/die-12.png)
+![The routed die of run 13 before its ECO, M1 to M6: eight L-shaped tiles in two mirrored rows, the top's wires entering each notch from the spine](runs/die-13.png)
 
-The die is **not signed off**. The tile `rast_tile` passes its whole sign-off run (SIGNOFF PASS,
-27 checks, tile run 07). The die `rast_top` was built again with a reset register at each tile,
-scan input registers in the RTL and tile views that keep the data inputs' driver (die run 12).
-Its sign-off before any ECO passes equivalence and the RTL check with every tile input, timing
-setup, clocks, routing, LVS, power, drop and the gate-level runs, and fails hold by 6.8 ps at two
-scan hops, with 128 pins over a slew limit. Flat timing across both levels misses setup by 1.5 ps
-on one path into `u_tile7` and hold by the same 6.8 ps (from -39.5 ps on 30 paths in die run 09).
-The die's ECO was corrected and has not been judged on this die. The die's figures below come from
-its build at commit `3afb4ff` (die run 12), the tile's from the database of tile run 04 (built at
-`581a941`) judged again at that commit (tile run 07), the flat drop and the peak streams from the build of commit
-`6a10a11` (die run 11, tile run 06), and the testbench figures from this commit.
+The die is **not signed off**. The tile `rast_tile` is signed off: `make signoff` from an empty
+build folder rebuilt it and its sign-off passed (SIGNOFF PASS, 26 checks, tile run 08), with its
+scan, Vt, floorplan, peak-stream and drop checks. The die `rast_top` was rebuilt in the same run on
+tile views that now carry the tile's on-chip variation (die run 13). Before its ECO the die passes
+equivalence, the RTL check, LVS, routing, the gate-level runs and its scan, Vt and floorplan checks,
+and misses setup by 28.1 ps into `u_tile7`, hold by 4.3 ps at two scan hops, and the slew limit at
+199 pins, mostly tile inputs. The ECO repaired all three on its own extraction, but its new global
+route was still removing overflow when the run was stopped, so the die's sign-off after an ECO and
+the run of record are not complete. The tile's figures come from its build at commit `554ddc7`
+(tile run 08), the die's from its build at `b2cc885` with the ECO at `4abeb01` (die run 13), and the
+testbench figures from this commit.
 
 The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
 (commits `abcfe4c` and `ba6b7d6`), and the top gained a reset register for each tile and two scan
@@ -31,23 +31,24 @@ covers 100% of the RTL's lines and branches.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, tile | 909 ps at SS 0.63 V 100 C, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +4.4 ps (SS, `rst_n` through 9 fF of notch wire), hold +6.9 ps (FF), both modes, extracted | signoff, tile run 07 |
-| Clock, die | as above | setup +7.0 ps (SS); hold -6.8 ps (FF) at 2 scan hops before any ECO | signoff, die run 12 |
-| Clock, flat across both levels | as above | setup -1.5 ps (SS) on 1 path into `u_tile7`; hold -6.8 ps (FF, the die's scan hop); `shift` passes | `make check-flat-timing`, die run 12 |
-| Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload`, die run 12 sign-off (bench) |
-| Close to last gray pixel | at most 20 cycles | 18 | testbench `+test=workload`, die run 12 sign-off (bench) |
+| Clock, tile | 909 ps at SS 0.63 V 100 C, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +22.9 ps (SS), hold +8.0 ps (FF), both modes, extracted | signoff in `make signoff`, tile run 08 |
+| Clock, die | as above | setup -28.1 ps (SS, 12 endpoints into `u_tile7` and `u_tile3`); hold -4.3 ps (FF, 2 scan hops), before the ECO | signoff, die run 13 |
+| Clock, flat across both levels | as above | setup -21.3 ps (SS); hold -4.8 ps (FF) in `func`, -1.7 ps in `shift`, before the die's ECO | `make check-flat-timing`, die run 13 with tile run 08 |
+| Slew | Liberty limits, 40 ps at the tile's data inputs | tile passes; die 199 pins over at SS before the ECO (worst 82.9 ps, `u_tile2/test_mode`) | signoff, tile run 08, die run 13 |
+| Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload`, tile run 08 sign-off (bench) |
+| Close to last gray pixel | at most 20 cycles | 18 | testbench `+test=workload`, tile run 08 sign-off (bench) |
 | Figure input, pixel output delay | 500 ps, 455 ps | met in the die's sign-off (port budgets from the mean clock arrival) | signoff, die run 12 |
-| Tile utilization | 52% | 51.2% routed over the L | `make check-floorplan-final`, tile run 04 |
-| Channels between tiles | at most 10 um | 2.352 um (tile pitch 123.84 um) | `make check-die-final`, die run 12 |
-| Scan chains, die | 16, balanced within 1% | 2,374 to 2,375 flops (0.04% apart), every chain shifts | `make check-scan-top`, die run 12 |
-| SLVT share per level | at most 35% of instances | tile 0.92%, top 4.80% (8.32% of its logic cells) | `make check-vt`, tile run 07, die run 12 |
-| Static IR drop, tile share at 1.0 x | 0.8% | 0.30% (20.1 mW) | signoff, tile run 07 |
+| Tile utilization | 52% | 51.2% routed over the L | `make check-floorplan-final`, tile run 08 |
+| Channels between tiles | at most 10 um | 2.352 um (tile pitch 123.84 um) | `make check-die-final`, die run 13 |
+| Scan chains, die | 16, balanced within 1% | 2,374 to 2,375 flops (0.04% apart), every chain shifts | `make check-scan-top`, die run 13 |
+| SLVT share per level | at most 35% of instances | tile 1.03%, top 6.57% (9.11% of its logic cells) | `make check-vt`, tile run 08, die run 13 |
+| Static IR drop, tile share at 1.0 x | 0.8% | 0.306% VDD, 0.283% VSS (20.1 mW) | signoff and `make check-flat-ir-tile`, tile run 08 |
 | Static IR drop, top share at 1.0 x | 1.6% | 0.96% VDD, 0.95% VSS from the bumps to the tile pins (169 mW) | signoff, die run 12 |
-| Static IR drop at 1.25 x peak power, flat | at most 3% per rail | VDD 1.58%, VSS 1.22% (241 mW, bumps only), on the die of run 08 | `make check-flat-ir`, die run 11 (build of `6a10a11`) |
-| Peak workload power per tile | reported from extracted netlist activity | 23.16 mW (`peak_windows`, typical corner); 20.1 mW on the testbench's workload run | tile run 06 (build of `6a10a11`); signoff, tile run 07 |
-| Tile size | 26,000 instances (estimate) | 26,428 cells after synthesis, 27,095 placed | tile run 04 |
-| Top size | 16,000 instances (estimate) | 13,284 placed with its repeaters, clock and hold buffers | die run 12 |
-| Die | about 224,000 instances placed | 230,044 (8 x 27,095 + 13,284), taps and fill aside | die run 12 |
+| Static IR drop at 1.25 x peak power, flat | at most 3% per rail | VDD 1.507%, VSS 1.254% (242.2 mW, bumps only), worst in `u_tile3` | `make check-flat-ir`, die run 13 before its ECO with tile run 08 |
+| Peak workload power per tile | reported from extracted netlist activity | 23.16 mW (`peak_windows`, typical corner), 8.5% above the testbench's workload | `make check-peak-streams`, tile run 08 |
+| Tile size | 26,000 instances (estimate) | 26,428 cells after synthesis, 27,192 placed | tile run 08 |
+| Top size | 16,000 instances (estimate) | 6,293 cells after synthesis, 15,176 placed with its repeaters, clock and hold buffers | die run 13 |
+| Die | about 224,000 instances placed | 232,712 (8 x 27,192 + 15,176), taps and fill aside | die run 13 |
 
 ## Using the repository
 
@@ -64,7 +65,7 @@ the tile through global placement with the flow's checks and the floorplan check
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `finish`, `views` | one flow stage, `BLOCK=rast_tile` or `BLOCK=rast_top`, into `build/BLOCK/` |
 | `make ci-tile` | the tile through placement with the flow's checks |
 | `make eco BLOCK=rast_top` | the die's ECO on its finished database (`flow/rast_top/eco.tcl`), once for each finished database |
-| `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below; outside CI, several hours |
+| `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI, about six hours on this machine |
 | `make check-scan-tile`, `check-scan-top` | scan shift simulation (Verilator) through every chain of the finished netlist, flop by flop |
 | `make check-xprop` | four-state reset simulation (Icarus) of the RTL and the netlists |
 | `make check-vt-tile`, `check-vt-top` | SLVT share of each level |
@@ -98,25 +99,27 @@ with pytest and docutils. The kit is ASAP7 as installed with OpenROAD-flow-scrip
 
 Every open item stands in `signoff/pending` with its figure.
 
-- The die's hold misses by 6.8 ps and 6.5 ps at FF on two scan hops into `scan_in_q[8]` and
-  `scan_in_q[9]`, and 128 pins exceed a slew limit at SS: 112 tile inputs over the views' 40 ps
-  (worst 53.5 ps), where the router's detours into the notch add wire that placement and global
-  routing did not see, and 16 kit pins over 320 ps (worst 343.5 ps). The ECO that repairs both
-  failed on this die in global routing, and its slew repair had found nothing on the wires that it
-  extracted itself. Both faults are corrected in `flow/lib/eco.tcl`, and the corrected ECO has not
-  been judged (die run 12).
-- Flat timing misses setup by 1.5 ps on one path: the broadcast register in the west quarter drives
-  all eight tiles, and its path to `u_tile7` takes about 660 ps through 16 repeaters (die run 12). A
-  copy of the broadcast stage for each tile column, or better repeaters on the spine, is the next
-  step. The tile's views read 5 to 28 ps better than flat timing in setup and 5 to 17 ps in hold
-  on every port group, mostly the derate on the tile's own clock tree that their single-valued arcs
-  do not carry, so the die's repair margins of 10 ps do not cover them (`make flat-timing-views`).
-- The top's 1,879 hold buffers sit mostly on input ports and gated functional hops, not on scan
-  hops. Driving each tile's clock from its tap and sharing the delay of each tap's branches would
-  remove several hundred (die run 10, hold buffers). Neither is built.
-- `make signoff` has not yet been run from a clean checkout with this flow, so no run of record
-  exists. The tile's database is that of tile run 04, judged again under the new constraints
-  (tile run 07). The flat drop and the peak streams were measured on the die of run 08 and the
-  tile of run 06.
-- The top has 13,284 of its own instances against the plan's estimate of 16,000; nothing is added
+- The run of record is not complete. `make signoff SIGNOFF_FLAGS=--record` from an empty build
+  folder passed every step of the tile, built the die to routing, and was stopped in the die's ECO,
+  whose new global route of every net was still removing overflow after 17 minutes. The die's
+  routing takes about two hours on this machine, and its sign-off 45 minutes (die run 13).
+- The die misses setup by 28.1 ps at SS on 12 paths from the west broadcast register to the east
+  tiles, about 690 ps of repeaters on the top's side. The tile's views now carry its derates, so
+  the die's repair sees what flat timing sees (flat -21.3 ps). The ECO's repair reached +10.2 ps on
+  its extraction, which is not judged. A register stage nearer the east tiles would change the
+  architecture and needs a review first.
+- 199 pins exceed a slew limit at SS before the ECO, mostly tile inputs (worst 82.9 ps against
+  40 ps). The last repeaters before the tile pins are `BUFx2` with 55 to 75 ps input edges, which
+  the kit's 320 ps limit allows, 30 to 57 um from their pins across the notch. A repair 45% inside
+  the limits made this worse than 20% (128 pins in die run 12), and the flow is back at 20%. A
+  transition limit on the spine nets ahead of the last repeater has not been tried.
+- Hold misses by 4.3 ps at FF on two scan hops of the top before the ECO, and flat timing by
+  4.8 ps on the same hop (die run 13). The ECO's hold repair is not judged.
+- The tile's views read 27 to 33 ps better than flat timing in setup on the outputs, since one
+  clock-to-output table serves setup and hold and carries the early derate. The die's outputs from
+  the tiles have 133 ps or more of setup in flat timing.
+- The top's hold buffers sit mostly on input ports and gated functional hops, not on scan hops.
+  Driving each tile's clock from its tap and sharing the delay of each tap's branches would remove
+  several hundred (die run 10, hold buffers). Neither is built.
+- The top has 15,176 of its own instances against the plan's estimate of 16,000; nothing is added
   to reach an estimate.
