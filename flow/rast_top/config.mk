@@ -12,11 +12,14 @@ CLOCK_PERIOD_PS = 909
 
 # Synthesis
 # The tiles are black boxes, read from their own Liberty. RVT is read only for the board
-# driver that the constraints name, and no RVT cell is used.
+# driver that the constraints name, and no RVT cell is used. Repair may not use BUFx2, since it
+# strings them along the spine with slow edges ahead of the tile pins. Without them the top's
+# netlist of die run 13 had 5,849 buffers and +3.0 ps of setup after the global route's repair,
+# against 7,283 and -5.6 ps, with no tile input over its limit on either estimate.
 VT_LIST = LVT SLVT RVT
 SYNTH_FLAT = 1
 SYNTH_BLACKBOXES = rast_tile
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R BUFx2_*
 SYNTH_KEEP_REGISTERS =
 
 # Floorplan (outline, tile placement and grid in floorplan.tcl, pins.tcl and pdn.tcl)
