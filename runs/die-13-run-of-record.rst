@@ -194,9 +194,40 @@ from their pins across the notch::
    slew u_tile2/rst_n       75.6 ps  driver wire12356  BUFx2_ASAP7_75t_SL  in-slew 66.1  wire 54.0 um
 
 The repair 45% inside the limits therefore made the tile inputs worse, and the
-flow is back at 20%. A limit that the repair can meet needs sharp edges ahead
-of the last repeater too, for example a flow-only transition limit on the
-spine nets, and that has not been tried.
+flow is back at 20%. Three trials on the same synthesized top, judged after
+the global route's repair with the tile's views of run 08, looked for sharper
+edges ahead of the last repeater:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Buffers of the top
+     - Setup at SS
+     - Tile inputs over 40 ps (estimate)
+     - Worst input edge of their drivers
+   * - repair 20% inside the limits
+     - 7,283
+     - -5.6 ps
+     - 0 (worst 39.4 ps)
+     - 203.5 ps
+   * - and a 60 ps limit on every top net
+     - 11,893 at placement
+     - -504.0 ps at placement
+     - not routed
+     - not routed
+   * - and no ``BUFx2`` for repair
+     - 5,849
+     - +3.0 ps
+     - 0 (worst 38.9 ps)
+     - 190.2 ps
+
+The 60 ps limit strung ``BUFx2`` repeaters 20 ps apart along the spine, and
+the trial was stopped after placement. Without ``BUFx2`` the repair places
+fewer, stronger repeaters, and setup after the clock tree rose from -0.3 ps
+to +18.6 ps. The flow now keeps repair off ``BUFx2`` at the die. The drivers
+of the tile inputs still see input edges up to 190 ps on the estimate, and no
+routed die has been built with either change.
 
 The die's own checks on the same database: ``check-die-final`` passed (16 die
 chains of 2,374 to 2,375 flops, 0.04% apart), ``check-vt-top`` passed (SLVT
@@ -237,6 +268,9 @@ Not run or not closed
 - The die's sign-off after an ECO, its ``drc`` and ``mutants`` checks, and the
   hand-off from this build were not run.
 - ``make signoff`` did not reach its end, so there is no run of record.
+- The die without ``BUFx2`` and with the repair at 20% has been taken only to
+  the global route's repair, and its routed slew at the tile inputs is not
+  known.
 - The spine's setup miss into ``u_tile7`` needs a register stage nearer the
   east tiles or stronger repeaters; the ECO's repair reached +10.2 ps on its
   extraction, which the routing may not keep.

@@ -37,3 +37,6 @@ die-13,rast_top,route,-28.1,-134.8,-5.5,0,0,2008.1,15176,,global route -32.7 ps 
 die-13,rast_top,signoff,-28.1,-134.8,-4.3,0,,2008.1,15176,,before the ECO without drc mutants bench coverage: setup -28.1 ps west broadcast register to u_tile7 (12 endpoints); hold -4.3 ps at 2 scan hops; 199 slew pins (worst 82.9 ps u_tile2/test_mode); equiv rtl lvs routing gatesim pass; die chains shift
 die-13,rast_top,flat,-21.3,-79.4,-4.8,,,,,,flat with tile run 08 before the ECO: setup into u_tile7 from the west broadcast register; hold on a top scan hop; shift hold -1.7 ps; flat drop at 1.25 x peak VDD 1.507% VSS 1.254%
 die-13,rast_top,eco,10.2,0,10.0,,,,,,own extraction read back as SPEF: 959 slew buffers 165 resized 54 hold buffers; new global route of every net still in overflow iterations (49 of 50) when stopped; not judged
+die-13a,rast_top,route,-5.6,-7.6,10.0,,,,,,trial to the global route repair only: repair 20% inside the limits; 7283 buffers; tile inputs 0 over 40 ps on the estimate; their drivers see up to 203.5 ps
+die-13b,rast_top,place,-504.0,-1650.3,2.7,,,,,,trial: 60 ps transition limit on every top net; 11893 buffers in BUFx2 chains; stopped after the clock tree
+die-13c,rast_top,route,3.0,0,10.0,,,,,,trial to the global route repair only: no BUFx2 for repair; 5849 buffers; clock tree +18.6 ps; tile inputs 0 over 40 ps on the estimate; drivers up to 190.2 ps

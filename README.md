@@ -112,7 +112,9 @@ Every open item stands in `signoff/pending` with its figure.
   40 ps). The last repeaters before the tile pins are `BUFx2` with 55 to 75 ps input edges, which
   the kit's 320 ps limit allows, 30 to 57 um from their pins across the notch. A repair 45% inside
   the limits made this worse than 20% (128 pins in die run 12), and the flow is back at 20%. A
-  transition limit on the spine nets ahead of the last repeater has not been tried.
+  60 ps limit on every top net strung `BUFx2` chains and missed setup by 504 ps at placement. The
+  flow now keeps repair off `BUFx2` at the die, which gave fewer buffers and +3.0 ps of setup
+  after the global route's repair (-5.6 ps with them), and has not been routed (die run 13).
 - Hold misses by 4.3 ps at FF on two scan hops of the top before the ECO, and flat timing by
   4.8 ps on the same hop (die run 13). The ECO's hold repair is not judged.
 - The tile's views read 27 to 33 ps better than flat timing in setup on the outputs, since one
