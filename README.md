@@ -20,7 +20,8 @@ and misses setup by 28.1 ps into `u_tile7`, hold by 4.3 ps at two scan hops, and
 route was still removing overflow when the run was stopped, so the die's sign-off after an ECO and
 the run of record are not complete. The tile's figures come from its build at commit `554ddc7`
 (tile run 08), the die's from its build at `b2cc885` with the ECO at `4abeb01` (die run 13), and the
-testbench figures from this commit.
+testbench figures from this commit. Since that build the die's repair works 20% inside the slew
+limits again and without `BUFx2`, which has been judged only up to global routing (die run 13).
 
 The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
 (commits `abcfe4c` and `ba6b7d6`), and the top gained a reset register for each tile and two scan
