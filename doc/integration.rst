@@ -461,7 +461,7 @@ Known limits
 
 - The die has no passing sign-off run. Before its ECO it misses setup by
   28.1 ps at SS on 12 paths into the east tiles, hold by 4.3 ps at FF on two
-  scan hops, and the slew limit at 199 pins, and flat timing misses setup by
+  endpoints (the worst a scan hop), and the slew limit at 199 pins, and flat timing misses setup by
   21.3 ps and hold by 4.8 ps (die run 13).
 - The die has no LEF or Liberty view.
 - The tile pitch is not two bump pitches, so the bumps fall differently over

@@ -15,10 +15,10 @@ build folder rebuilt it and its sign-off passed (SIGNOFF PASS, 26 checks, tile r
 scan, Vt, floorplan, peak-stream and drop checks. The die `rast_top` was rebuilt in the same run on
 tile views that now carry the tile's on-chip variation (die run 13). Before its ECO the die passes
 equivalence, the RTL check, LVS, routing, the gate-level runs and its scan, Vt and floorplan checks,
-and misses setup by 28.1 ps into `u_tile7`, hold by 4.3 ps at two scan hops, and the slew limit at
+and misses setup by 28.1 ps into `u_tile7`, hold by 4.3 ps at two endpoints (the worst a scan hop), and the slew limit at
 199 pins, mostly tile inputs. The ECO repaired all three on its own extraction, but its new global
 route was still removing overflow when the run was stopped, so the die's sign-off after an ECO and
-the run of record are not complete. The tile's figures come from its build at commit `554ddc7`
+the run of record are not complete. Rows that cite die run 12 come from its build at commit `3afb4ff`. The tile's figures come from its build at commit `554ddc7`
 (tile run 08), the die's from its build at `b2cc885` with the ECO at `4abeb01` (die run 13), and the
 testbench figures from this commit. Since that build the die's repair works 20% inside the slew
 limits again and without `BUFx2`, which has been judged only up to global routing (die run 13).
@@ -33,7 +33,7 @@ covers 100% of the RTL's lines and branches.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock, tile | 909 ps at SS 0.63 V 100 C, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +22.9 ps (SS), hold +8.0 ps (FF), both modes, extracted | signoff in `make signoff`, tile run 08 |
-| Clock, die | as above | setup -28.1 ps (SS, 12 endpoints into `u_tile7` and `u_tile3`); hold -4.3 ps (FF, 2 scan hops), before the ECO | signoff, die run 13 |
+| Clock, die | as above | setup -28.1 ps (SS, 12 endpoints into `u_tile7` and `u_tile3`); hold -4.3 ps (FF, 2 endpoints, the worst a scan hop), before the ECO | signoff, die run 13 |
 | Clock, flat across both levels | as above | setup -21.3 ps (SS); hold -4.8 ps (FF) in `func`, -1.7 ps in `shift`, before the die's ECO | `make check-flat-timing`, die run 13 with tile run 08 |
 | Slew | Liberty limits, 40 ps at the tile's data inputs | tile passes; die 199 pins over at SS before the ECO (worst 82.9 ps, `u_tile2/test_mode`) | signoff, tile run 08, die run 13 |
 | Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload`, tile run 08 sign-off (bench) |
@@ -116,7 +116,7 @@ Every open item stands in `signoff/pending` with its figure.
   60 ps limit on every top net strung `BUFx2` chains and missed setup by 504 ps at placement. The
   flow now keeps repair off `BUFx2` at the die, which gave fewer buffers and +3.0 ps of setup
   after the global route's repair (-5.6 ps with them), and has not been routed (die run 13).
-- Hold misses by 4.3 ps at FF on two scan hops of the top before the ECO, and flat timing by
+- Hold misses by 4.3 ps at FF on two endpoints of the top before the ECO, the worst a scan hop, and flat timing by
   4.8 ps on the same hop (die run 13). The ECO's hold repair is not judged.
 - The tile's views read 27 to 33 ps better than flat timing in setup on the outputs, since one
   clock-to-output table serves setup and hold and carries the early derate. The die's outputs from
