@@ -18,12 +18,25 @@ foreach corner $::env(TIMING_CORNERS) {
 }
 report_stage_timing 6_eco_before
 
-# Note every cell's master and place, fill left out
+# Note every cell's master and place, and every net's pins, fill left out
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Follow the changes in the global route from here on
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -start_incremental
 
 # Repair on the extracted wires, after the block's own changes (eco_block_repairs in the block's
 # eco.tcl). The nets that change get estimates only.
@@ -55,18 +68,78 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells new, resized or moved"
 
-# Route every signal net again on a new global route. In a trial on die run 12, an incremental
-# global route around the kept wires left 177,249 violations after the detailed router's first
-# pass (3,920 for the same die routed from its guides), because the kept wires took the room that
-# the 7,507 changed nets needed.
+# Unroute the nets whose pins changed or moved, and those of the cells within 1 um of a changed
+# one, whose old wires can leave a new pin without an access point (DRT-1231)
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach $dbu
+set bucket_size [expr {5 * $dbu}]
+set buckets {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bucket_size}]} {$x <= [$box xMax] / $bucket_size} {incr x} {
+    for {set y [expr {[$box yMin] / $bucket_size}]} {$y <= [$box yMax] / $bucket_size} {incr y} {
+      dict lappend buckets $x,$y $inst
+    }
+  }
+}
+set near {}
+foreach inst $changed {
+  set around [$inst getBBox]
+  for {set x [expr {([$around xMin] - $reach) / $bucket_size}]} {$x <= ([$around xMax] + $reach) / $bucket_size} {incr x} {
+    for {set y [expr {([$around yMin] - $reach) / $bucket_size}]} {$y <= ([$around yMax] + $reach) / $bucket_size} {incr y} {
+      if {![dict exists $buckets $x,$y]} {
+        continue
+      }
+      foreach neighbour [dict get $buckets $x,$y] {
+        set box [$neighbour getBBox]
+        if {[$box xMax] > [$around xMin] - $reach && [$box xMin] < [$around xMax] + $reach
+            && [$box yMax] > [$around yMin] - $reach && [$box yMin] < [$around yMax] + $reach} {
+          dict set near $neighbour 1
+        }
+      }
+    }
+  }
+}
+set touched {}
+foreach inst [concat $changed [dict keys $near]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+
+# Route every signal net again from the global route when the change is large. In a trial on die
+# run 12, the kept wires around 7,507 unrouted nets left 177,249 violations after the detailed
+# router's first pass, against 3,920 for the same die with every net routed again. The global
+# router leaves what it cannot spread to the detailed router, which has the free tracks of the
+# routed design.
+set limit $::env(ECO_INCREMENTAL_NETS)
+if {[dict size $touched] > $limit} {
+  puts "eco: [dict size $touched] nets touched, over $limit, so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+} else {
+  puts "eco: [dict size $touched] nets touched and routed again"
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 global_connect
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-global_route -congestion_report_file $build/reports/6_eco_congestion.rpt -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_eco_congestion.rpt
 
 # Route in detail. The router can stop on a pin that has lost its access point (DRT-1231): unroute
 # that pin's net and route again.

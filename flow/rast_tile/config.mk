@@ -37,6 +37,10 @@ HOLD_MARGIN_PS = 10
 # Planned peak power for the grid estimate, in mW
 IR_POWER_MW = 30
 
+# ECO: route again only the nets that it touches, up to a quarter of the 7,507 nets whose
+# incremental route failed on die run 12, and every net above that
+ECO_INCREMENTAL_NETS = 2000
+
 # Views, from the finished database with its extracted parasitics
 # The views keep each data input's BUFx4 and limit its edge to 40 ps. Their arcs came out the same
 # with and without the constraints' 9 fF of notch wire, so they rest on the bare driver's edge.

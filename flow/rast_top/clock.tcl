@@ -218,6 +218,15 @@ dict for {column net} $taps {
 # rounds use the delay that the first one measured.
 set_propagated_clock [all_clocks]
 set slow_insertion [lindex [dict get $insertion_by_corner slow] 1]
+
+# Clock the broadcast entry ahead of the other branches
+# Its registers drive the figure pins of all eight tiles, up to 250 um away on the spine, while
+# their own inputs come from the relay beside them. After routing, die run 13 missed setup by
+# 28.1 ps into u_tile7 and had 369.5 ps to spare into these registers, with the tile clock pins
+# and the top's registers balanced within 15 ps of the target. Hold repair mends the scan hops
+# out of these registers that lose hold by the lead.
+set early_root [[$block findInst u_figure_spine.u_broadcast.u_main_gate.u_cell] findITerm CLK]
+set early_ps 50.0
 set step 30.0
 set previous {}
 foreach round {1 2 3} {
@@ -266,7 +275,8 @@ foreach round {1 2 3} {
     [tcl::mathfunc::min {*}[dict values $tile_pins]] [tcl::mathfunc::max {*}[dict values $tile_pins]] $target]
   set added 0
   dict for {root mean} $means {
-    set count [expr {int(($target - $mean) / $step + 0.5)}]
+    set goal [expr {$root eq $early_root ? $target - $early_ps : $target}]
+    set count [expr {int(($goal - $mean) / $step + 0.5)}]
     if {$count > 0} {
       add_delay $root $count
       dict set previous $root $count

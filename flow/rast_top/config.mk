@@ -44,5 +44,9 @@ REPAIR_DESIGN_ARGS = -slew_margin 20 -cap_margin 20 -max_wire_length 160
 SETUP_MARGIN_PS = 10
 HOLD_MARGIN_PS = 10
 
+# ECO: route again only the nets that it touches, up to a quarter of the 7,507 nets whose
+# incremental route failed on die run 12, and every net above that
+ECO_INCREMENTAL_NETS = 2000
+
 # Views
 VIEWS_FROM = 6_final

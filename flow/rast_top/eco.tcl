@@ -9,6 +9,7 @@ set ::env(TIMING_CORNERS) "slow typical fast"
 # Moving the buffer puts that wire ahead of it, where a buffer input and not a register sees it.
 # The slew is the worst over the loaded corners, which no other register pin reaches.
 proc eco_block_repairs {} {
+  size_tile_input_drivers
   set limit_ps 60.0
   set moved {}
   foreach pin [all_registers -clock_pins] {
@@ -48,5 +49,63 @@ proc eco_block_repairs {} {
     puts [format "eco: %s moved to the middle of its %d registers (clock slew %.1f ps)" $name $count $slew]
   }
 }
+
+# Size up the driver of each tile input whose edge is over the views' limit less a margin
+# The pins lie up to 57 um inside the notch, where no top cell may stand, so a buffer added at the
+# spine leaves the same wire to the pin, and only a stronger driver shortens the edge. The
+# stages' estimates miss these wires: die run 13 routed 199 such pins over 40 ps, up to 46 ps
+# behind a BUFx4f and 83 ps behind a BUFx2, none of them over the limit at the global route.
+proc size_tile_input_drivers {} {
+  set limit_ps ""
+  foreach lib $::env(SLOW_LIBS) {
+    if {[string match */views/* $lib]} {
+      set file [open $lib]
+      regexp {direction : input;\s*max_transition : ([0-9.]+);} [read $file] -> limit_ps
+      close $file
+    }
+  }
+  if {$limit_ps eq ""} {
+    error "eco: no input edge limit in the tile's slow view"
+  }
+  set target_ps [expr {0.9 * $limit_ps}]
+  set sizes {
+    BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+    INV {INVxp33 INVxp67 INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  }
+  set resized 0
+  set left {}
+  foreach pin [get_pins -of_objects [get_cells u_tile*] -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $target_ps || [string match */clk [get_full_name $pin]]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set master [get_property $driver ref_name]
+    if {![regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> kind size flavour]} {
+      lappend left [get_full_name $pin]
+      continue
+    }
+    set order [dict get $sizes $kind]
+    set start [lsearch -exact $order $kind$size]
+    if {$start < 0} {
+      lappend left [get_full_name $pin]
+      continue
+    }
+    foreach bigger [lrange $order [expr {$start + 1}] end] {
+      replace_cell $driver ${bigger}_ASAP7_75t_$flavour
+      incr resized
+      if {[get_property $pin slew_max] <= $target_ps} {
+        break
+      }
+    }
+    if {[get_property $pin slew_max] > $target_ps} {
+      lappend left [get_full_name $pin]
+    }
+  }
+  puts [format "eco: %d steps up in tile input drivers, %d pins still over %.0f ps" $resized [llength $left] $target_ps]
+}
+
+# Repair slew and capacitance 10% inside the limits, since the ECO works on extracted wires
+set ::env(REPAIR_DESIGN_ARGS) "-slew_margin 10 -cap_margin 10 -max_wire_length 160"
 
 source $::env(FLOW_DIR)/lib/eco.tcl
