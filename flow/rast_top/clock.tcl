@@ -63,17 +63,22 @@ set net [add_trunk_buffer clock_root 1.0 0 $clock_net]
 set net [add_trunk_buffer clock_trunk [expr {2 * $eighth}] 0 $net]
 set centre [add_trunk_buffer clock_centre [expr {4 * $eighth}] 1 $net]
 set taps {}
+set quarters {}
 foreach {side quarter} {west 2 east 6} {
   set net [add_trunk_buffer clock_${side}_quarter [expr {$quarter * $eighth}] 2 $centre]
   foreach column [expr {$side eq "west" ? {0 1} : {2 3}}] {
     dict set taps $column [add_trunk_buffer clock_tap_$column [expr {(2 * $column + 1) * $eighth}] 3 $net]
+    dict set quarters $column $net
   }
 }
 
 # Move each sink to the tap of its column
 # The clock gates and the registers go to the tap of the quarter of the die that they stand in.
-# The two tile clock pins of a column get a driver of their own on the spine below them, so
-# that the tree builder leaves them out and their arrival can be set apart from the registers.
+# The two tile clock pins of a column get a driver of their own on the spine below them, fed
+# beside the tap from its quarter buffer, so that the tree builder leaves them out and their
+# arrival can be set apart from the registers. Fed from the tap in die run 13, the tile pins came
+# at the leaf level of the tap's tree, 145 ps below the tap at SS, and the top's registers took
+# 404 delay buffers to meet the tile's registers behind its own 201 ps of insertion.
 set moved [dict create 0 0 1 0 2 0 3 0]
 set tile_drivers {}
 foreach iterm [$clock_net getITerms] {
@@ -88,7 +93,7 @@ foreach iterm [$clock_net getITerms] {
   if {[[$inst getMaster] isBlock]} {
     if {![dict exists $tile_drivers $column]} {
       set pin_x [expr {double([[$iterm getBBox] xMin]) / $dbu}]
-      dict set tile_drivers $column [add_trunk_buffer clock_tiles_$column $pin_x 0 [dict get $taps $column]]
+      dict set tile_drivers $column [add_trunk_buffer clock_tiles_$column $pin_x 0 [dict get $quarters $column]]
     }
     $iterm connect [dict get $tile_drivers $column]
   } else {
