@@ -68,13 +68,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells new, resized or moved"
 
-# Unroute the nets whose pins changed or moved, and those of the cells within 1 um of a changed
-# one, whose old wires can leave a new pin without an access point (DRT-1231)
+# Unroute the nets whose pins changed or moved, and those of the cells in the same row within
+# 1 um of a changed one, whose old wires can leave a new pin without an access point (DRT-1231)
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach $dbu
 set bucket_size [expr {5 * $dbu}]
 set buckets {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
   set box [$inst getBBox]
   for {set x [expr {[$box xMin] / $bucket_size}]} {$x <= [$box xMax] / $bucket_size} {incr x} {
     for {set y [expr {[$box yMin] / $bucket_size}]} {$y <= [$box yMax] / $bucket_size} {incr y} {
@@ -86,14 +89,14 @@ set near {}
 foreach inst $changed {
   set around [$inst getBBox]
   for {set x [expr {([$around xMin] - $reach) / $bucket_size}]} {$x <= ([$around xMax] + $reach) / $bucket_size} {incr x} {
-    for {set y [expr {([$around yMin] - $reach) / $bucket_size}]} {$y <= ([$around yMax] + $reach) / $bucket_size} {incr y} {
+    for {set y [expr {[$around yMin] / $bucket_size}]} {$y <= [$around yMax] / $bucket_size} {incr y} {
       if {![dict exists $buckets $x,$y]} {
         continue
       }
       foreach neighbour [dict get $buckets $x,$y] {
         set box [$neighbour getBBox]
         if {[$box xMax] > [$around xMin] - $reach && [$box xMin] < [$around xMax] + $reach
-            && [$box yMax] > [$around yMin] - $reach && [$box yMin] < [$around yMax] + $reach} {
+            && [$box yMax] > [$around yMin] && [$box yMin] < [$around yMax]} {
           dict set near $neighbour 1
         }
       }
