@@ -37,9 +37,9 @@ HOLD_MARGIN_PS = 10
 # Planned peak power for the grid estimate, in mW
 IR_POWER_MW = 30
 
-# ECO: route again only the nets that it touches, up to a quarter of the 7,507 nets whose
-# incremental route failed on die run 12, and every net above that
-ECO_INCREMENTAL_NETS = 2000
+# ECO: route again only the nets that it touches, up to 1,000, and every net above that. The
+# 7,551 touched nets of an ECO trial on die run 13 left 95,097 violations in the first pass.
+ECO_INCREMENTAL_NETS = 1000
 
 # Views, from the finished database with its extracted parasitics
 # The views keep each data input's BUFx4 and limit its edge to 40 ps. Their arcs came out the same

@@ -44,9 +44,9 @@ REPAIR_DESIGN_ARGS = -slew_margin 20 -cap_margin 20 -max_wire_length 160
 SETUP_MARGIN_PS = 10
 HOLD_MARGIN_PS = 10
 
-# ECO: route again only the nets that it touches, up to a quarter of the 7,507 nets whose
-# incremental route failed on die run 12, and every net above that
-ECO_INCREMENTAL_NETS = 2000
+# ECO: route again only the nets that it touches, up to 1,000, and every net above that. The
+# 7,551 touched nets of an ECO trial on die run 13 left 95,097 violations in the first pass.
+ECO_INCREMENTAL_NETS = 1000
 
 # Views
 VIEWS_FROM = 6_final
