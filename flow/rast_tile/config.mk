@@ -37,9 +37,11 @@ HOLD_MARGIN_PS = 10
 # Planned peak power for the grid estimate, in mW
 IR_POWER_MW = 30
 
-# ECO: route again only the nets that it touches, up to 1,000, and every net above that. The
-# 7,551 touched nets of an ECO trial on die run 13 left 95,097 violations in the first pass.
+# ECO: at most two rounds of repair and routing. Each round routes again only the nets that it
+# touches, up to 1,000, and every net above that. The 7,551 touched nets of an ECO trial on die
+# run 13 left 95,097 violations in the detailed router's first pass.
 ECO_INCREMENTAL_NETS = 1000
+ECO_ROUNDS = 2
 
 # Views, from the finished database with its extracted parasitics
 # The views keep each data input's BUFx4 and limit its edge to 40 ps. Their arcs came out the same

@@ -44,9 +44,11 @@ REPAIR_DESIGN_ARGS = -slew_margin 20 -cap_margin 20 -max_wire_length 160
 SETUP_MARGIN_PS = 10
 HOLD_MARGIN_PS = 10
 
-# ECO: route again only the nets that it touches, up to 1,000, and every net above that. The
-# 7,551 touched nets of an ECO trial on die run 13 left 95,097 violations in the first pass.
+# ECO: at most two rounds of repair and routing. Each round routes again only the nets that it
+# touches, up to 1,000, and every net above that. The 7,551 touched nets of an ECO trial on die
+# run 13 left 95,097 violations in the detailed router's first pass.
 ECO_INCREMENTAL_NETS = 1000
+ECO_ROUNDS = 2
 
 # Views
 VIEWS_FROM = 6_final
