@@ -95,6 +95,8 @@ TOP_STEPS := signoff-top check-scan-top check-xprop check-vt-top check-die-final
 $(STEP_DIR)/build-top: $(STEP_DIR)/build-tile
 $(addprefix $(STEP_DIR)/,$(TILE_STEPS)): $(STEP_DIR)/build-tile
 $(addprefix $(STEP_DIR)/,$(TOP_STEPS)): $(STEP_DIR)/build-top
+# The die's sign-off judges the tile's by its report, which the tile's run empties when it starts
+$(STEP_DIR)/signoff-top: $(STEP_DIR)/signoff-tile
 $(STEP_DIR)/check-flat-timing: $(STEP_DIR)/signoff-tile $(STEP_DIR)/signoff-top
 $(STEP_DIR)/check-flat-ir-tile: $(STEP_DIR)/signoff-tile
 $(STEP_DIR)/check-flat-ir: $(STEP_DIR)/signoff-tile $(STEP_DIR)/signoff-top $(STEP_DIR)/check-peak-streams
