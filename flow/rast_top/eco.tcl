@@ -55,8 +55,8 @@ proc eco_block_repairs {} {
 # spine leaves the same wire to the pin, and only a stronger driver shortens the edge. The
 # stages' estimates miss these wires: die run 13 routed 199 such pins over 40 ps, up to 46 ps
 # behind a BUFx4f and 83 ps behind a BUFx2, none of them over the limit at the global route. The
-# ECO routes every net again after the sizing, which moved these edges by up to 12 ps in die
-# run 14, where 16 pins sized to 36 ps came out at 40.1 to 47.9 ps.
+# ECO routes every net again after the sizing, and in die run 14, sized to 36 ps, 16 pins came
+# out of that routing at 40.1 to 47.9 ps.
 proc size_tile_input_drivers {} {
   set limit_ps ""
   foreach lib $::env(SLOW_LIBS) {
