@@ -59,12 +59,12 @@ file. A file that no sign-off run has judged is marked "not judged".
    * - GDS
      - die
      - full layout with the eight tiles' own GDS in it
-     - streamed in die run 13 and judged by its sign-off before the ECO,
-       without ``drc`` (die run 12 passed it)
+     - streamed after the ECO of die run 14 and judged by its sign-off,
+       which failed only the edge at 16 tile inputs
    * - netlist and SPEF
      - die
      - routed netlist of the top and its parasitics
-     - from die run 13, judged by its sign-off before the ECO
+     - from die run 14 after its ECO, judged by its sign-off
    * - LEF and Liberty
      - die
      -
@@ -72,8 +72,7 @@ file. A file that no sign-off run has judged is marked "not judged".
    * - SDC, one file per mode (``func``, ``shift``)
      - tile and die
      - clock, case analysis, drivers, loads and port budgets
-     - written. The tile's ``shift`` file has changed since its sign-off
-       run, which held ``scan_en`` by case analysis.
+     - written, and read by both levels' sign-off in die run 14
    * - peak workload
      - die
      - five streams with their expected output, and the tile power of each
@@ -81,7 +80,7 @@ file. A file that no sign-off run has judged is marked "not judged".
    * - drop maps
      - die
      - flat static drop of each rail at 1.25 times the peak power
-     - die run 13, on the die before its ECO, with tile run 08
+     - die run 14 after its ECO, with tile run 08
    * - grid and Vt figures
      - tile and die
      - tables and a picture of each level's grid, and the Vt mix
@@ -99,11 +98,14 @@ other clock domains and no clock outputs. Both links are timed against
 same clock.
 
 Inside the die, the top's tree runs a trunk east along the spine to four
-column taps and balances its registers at the slow corner. It drives each
-tile's ``clk`` pin earlier than its own registers by the tile's insertion
-delay, which it reads from the tile's Liberty view. In the routed die the
-tile registers and the top's registers are clocked within 6 ps of each other
-at SS (639.1 against 633.2 ps mean, die run 12).
+column taps and balances its registers at the slow corner. Each column's two
+tile ``clk`` pins have a driver of their own, fed from the trunk beside the
+tap, and arrive earlier than the top's registers by the tile's insertion
+delay, which the tree reads from the tile's Liberty view. In the routed die
+the tile registers and the top's registers are clocked within 17 ps of each
+other at SS (554.2 against 538.1 ps mean, late, die run 14). The registers of
+the broadcast entry are clocked about 50 ps ahead of the others, because they
+drive the figure pins of all eight tiles.
 
 .. list-table::
    :header-rows: 1
@@ -113,30 +115,30 @@ at SS (639.1 against 633.2 ps mean, die run 12).
      - Tile, ``clk`` pin to its registers (mean)
      - Tile Liberty view, clock tree path (rising edge)
    * - SS
-     - 594.7 ps at the port registers; 633.2 ps mean over all, 600.3 to
-       657.6 ps (late, flat)
+     - 504.5 ps at the port registers; 538.1 ps mean over all, 480.9 to
+       558.5 ps (late, flat)
      - 211.4 ps
      - 173.2 to 200.5 ps
    * - TT
-     - 455.2 ps at the port registers
+     - 393.1 ps at the port registers
      - 157.1 ps
      - 131.1 to 153.4 ps
    * - FF
-     - 374.1 ps at the port registers
+     - 328.4 ps at the port registers
      - 126.1 ps
      - 106.8 to 126.4 ps
 
 The tile's means come from its sign-off (tile run 07), and the ranges from
 its Liberty views. The die's figures come from its sign-off and its flat
-timing (die run 12).
+timing (die run 14).
 
 The die's port budgets count from the mean clock arrival at its port
 registers, not from the ``clk`` pin. The register in the decompression die
 that drives ``fig_data``, and the one in the blanking drivers that captures
 ``pix_data``, must therefore be clocked together with the die's port
 registers. Your clock tree must reach the die's ``clk`` pin earlier than
-those registers by the die's insertion delay, 594.7 ps at SS at the port
-registers (die run 12). If you
+those registers by the die's insertion delay, 504.5 ps at SS at the port
+registers (die run 14). If you
 place the tile on its own, drive its ``clk`` pin earlier than your registers
 by the tile's insertion delay in the same way.
 
@@ -202,7 +204,7 @@ and shifts through these flops in order:
 #. four top flops beside the east edge, next to ``scan_out[c]``.
 
 Each tile has four chains of 1,127 or 1,128 flops, and each die chain holds
-2,374 or 2,375 flops (37,994 in all, 0.04% apart, die run 12).
+2,374 or 2,375 flops (37,994 in all, 0.04% apart, die run 14).
 Each ``scan_in`` and ``scan_out`` pin has a register beside it, so these
 pins keep their port budgets in the functional mode without a timing
 exception.
@@ -257,8 +259,8 @@ bumps, and the drop in the package and the board is yours to budget.
      - 23.16 mW
      - tile run 08
    * - die power in the flat drop analysis, 1.25 times the peak
-     - 242.2 mW
-     - die run 13
+     - 241.2 mW
+     - die run 14
 
 The grid of each level, as measured in the finished databases:
 
@@ -357,7 +359,7 @@ M9 of 17 x 18 cuts at 0.114 um. The tile's vias use the kit's cut pitches.
      - 1.51% (``u_tile3``)
      - 1.25% (``u_tile3``)
      - 3%
-     - die run 13
+     - die run 14
 
 The pictures ``rast_tile_grid.png`` (the tile's M5 and M6 straps with the
 notch) and ``rast_top_grid.png`` (the die's M7 to M9 with the bump pads) are
@@ -428,9 +430,9 @@ Cell counts and Vt mix
 ======================
 
 The tile synthesizes to 26,428 cells and holds 27,192 logic cells when
-finished (tile run 08). The die's own logic places 15,176 cells with its
+finished (tile run 08). The die's own logic places 11,361 cells with its
 repeaters, clock tree and hold buffers, 1,922 of them flops and 45 clock
-gates (die run 13, before its ECO).
+gates (die run 14, after its ECO).
 
 .. list-table::
    :header-rows: 1
@@ -446,28 +448,27 @@ gates (die run 13, before its ECO).
      - 1.14%
      - finished tile (tile run 08)
    * - die's own cells
-     - 15,176
-     - 90.89%
-     - 9.11%
-     - finished die before its ECO (die run 13)
+     - 11,361
+     - 97.78%
+     - 2.22%
+     - finished die after its ECO (die run 14)
 
 No cell of either level is RVT. Counted over all instances, with taps,
-fill and decaps, SLVT is 1.03% of the tile and 6.57% of the die's own
+fill and decaps, SLVT is 1.03% of the tile and 1.77% of the die's own
 instances. The specification's limit is 35% of the instances of each level.
 
 
 Known limits
 ============
 
-- The die has no passing sign-off run. Before its ECO it misses setup by
-  28.1 ps at SS on 12 paths into the east tiles, hold by 4.3 ps at FF on two
-  endpoints (the worst a scan hop), and the slew limit at 199 pins, and flat timing misses setup by
-  21.3 ps and hold by 4.8 ps (die run 13).
+- The die has no passing sign-off run. After its ECO it meets setup and
+  hold, also in flat timing, and misses the tile views' 40 ps edge limit at
+  16 tile inputs, worst 47.9 ps (die run 14).
 - The die has no LEF or Liberty view.
 - The tile pitch is not two bump pitches, so the bumps fall differently over
   each tile, and the east tiles drop most. The flat drop analysis takes M8
   and M9 at the kit's estimate of 0.4 ohm a square and the bumps as ideal
-  sources, with no bump or package resistance (die run 13).
+  sources, with no bump or package resistance (die run 14).
 - The pixel port is 128 bits wide because ``WINDOW_ROWS`` is 2. Another
   window height changes its width and the die's throughput.
 - A MODE write always reaches all tiles, and all tiles combine alike.

@@ -40,3 +40,10 @@ die-13,rast_top,eco,10.2,0,10.0,,,,,,own extraction read back as SPEF: 959 slew 
 die-13a,rast_top,route,-5.6,-7.6,10.0,,,,,,trial to the global route repair only: repair 20% inside the limits; 7283 buffers; tile inputs 0 over 40 ps on the estimate; their drivers see up to 203.5 ps
 die-13b,rast_top,place,-504.0,-1650.3,2.7,,,,,,trial: 60 ps transition limit on every top net; 11893 buffers in BUFx2 chains; stopped after the clock tree
 die-13c,rast_top,route,3.0,0,10.0,,,,,,trial to the global route repair only: no BUFx2 for repair; 5849 buffers; clock tree +18.6 ps; tile inputs 0 over 40 ps on the estimate; drivers up to 190.2 ps
+die-14,rast_top,cts,14.8,0,9.5,,,,14482,,tile clock drivers fed from the quarter buffers; broadcast entry 50 ps early; 201 delay buffers (404 in run 13); 886 hold buffers (1760)
+die-14,rast_top,route,23.4,0,0.1,0,0,,11330,,global route -45.7 ps then +11.5 ps after repair; detailed route 66 min on 12 threads to 0 markers (first pass 4546); no BUFx2; slew repaired 20% inside the limits
+die-14,rast_top,eco,15.7,0,10.0,0,0,1819.5,11361,,own extraction read back as SPEF: 298 steps up in tile input drivers to 36 ps; 31 hold buffers; 165 cells changed and 1279 nets touched; every net routed again in 66 min
+die-14,rast_top,signoff,19.8,0,4.9,0,0,1819.5,11361,,after the ECO: setup hold drc lvs equiv rtl routing gatesim coverage mutants pass; 16 tile inputs over 40 ps (worst 47.9 ps u_tile3/fig_data[29]); levels failed while the tile's report was rewritten beside it
+die-14,rast_top,flat,3.3,0,6.3,,,,,,flat with tile run 08 in both modes: func setup +3.3 ps hold +6.3 ps; shift hold +6.7 ps; flat drop at 1.25 x peak VDD 1.507% VSS 1.252%
+die-14b,rast_top,eco,,,,,,,,,trial: second ECO round on die run 14 routing only its 550 touched nets around the kept wires; 134354 violations at 20% of the detailed router's first pass; stopped
+die-13d,rast_top,eco,,,,,,,,,trial: ECO on die run 13 routing only its 7551 touched nets (cells within 1 um of 435 changed ones) around the kept wires; 95097 violations at 40% of the detailed router's first pass; stopped
