@@ -1,5 +1,5 @@
-Die run 14: tile clock pins off the taps' trees, the broadcast entry clocked early, ECO on extracted wires
-=========================================================================================================
+Die run 14: tile clock drivers, an early broadcast entry and the ECO
+====================================================================
 
 Die run 13 missed setup by 28.1 ps into ``u_tile7``, hold by 4.3 ps and the
 slew limit at 199 tile inputs before its ECO, and the ECO's new global route
