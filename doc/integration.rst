@@ -253,8 +253,8 @@ bumps, and the drop in the package and the board is yours to budget.
      - Value
      - Run
    * - die power on the testbench's workload
-     - 169 mW
-     - die run 12
+     - 168.3 mW
+     - die run 14
    * - tile power on the peak stream ``peak_windows``, typical corner
      - 23.16 mW
      - tile run 08
@@ -354,7 +354,7 @@ M9 of 17 x 18 cuts at 0.114 um. The tile's vias use the kit's cut pitches.
      - 0.96%
      - 0.95%
      - 1.6%
-     - die run 12
+     - die run 14
    * - whole die, flat from the bumps, 1.25 times the peak
      - 1.51% (``u_tile3``)
      - 1.25% (``u_tile3``)

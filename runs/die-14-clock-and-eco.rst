@@ -190,6 +190,15 @@ every tile input, the RTL check, routing, gate-level runs, coverage and
 mutants passed. The 16 slew pins are all tile inputs, 13 of them
 ``fig_data`` bits, and lie up to 7.9 ps over the limit.
 
+The die's sign-off was then run again on its own, after the tile's, with
+``--record``. ``levels`` passed, and the die's power on the testbench's
+workload came to 168.3 mW with the eight tiles (160.6 mW of it), and its drop
+from the bumps to the tile pins to 0.958% VDD and 0.953% VSS (at most 1.6%).
+That run read the pending list from before this run, whose setup and hold rows
+nothing failed any more, so it ended in FAIL on those two rows::
+
+   SIGNOFF FAIL rast_top (not signed off): 26 passed; failed: slack; open: electrical
+
 The die's own checks on the same database passed: ``check-die-final`` (16 die
 chains of 2,374 to 2,375 flops, 0.04% apart, 1,855 items), ``check-vt-top``,
 ``check-xprop`` (4 runs) and ``check-scan-top``, which shifted all 16 chains,
@@ -239,8 +248,6 @@ Not run or not closed
 - 16 tile inputs stay over their 40 ps edge after the ECO. The ECO now sizes
   the drivers to 28 ps (70% of the limit), which has not been routed and
   judged.
-- The die's sign-off was run again after the tile's to judge ``levels`` and the
-  die's power with the tiles; see the figures in ``runs/signoff.csv``.
 - ``make signoff`` did not start from an empty build folder: the tile's stages
   and views of tile run 08 were kept, since none of their inputs had changed.
 - A second ECO round that routed only its 550 touched nets was stopped at 20%

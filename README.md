@@ -17,7 +17,8 @@ PASS, 26 checks) on its build from an empty build folder (tile run 08), and agai
 both modes, and passes DRC, LVS, equivalence with every tile input, the RTL check, routing, the
 gate-level runs, coverage and mutants, flat timing across both levels in both modes, the flat drop
 at 1.25 times the peak, and its scan, Vt, four-state reset and floorplan checks. It misses the
-tile views' 40 ps edge limit at 16 tile inputs (worst 47.9 ps). The tile's figures come from its
+tile views' 40 ps edge limit at 16 tile inputs (worst 47.9 ps), the one item of its sign-off
+that failed besides two pending rows for the setup and hold that it now meets. The tile's figures come from its
 build at commit `554ddc7` (tile run 08), the die's from its stages at `e974453` and its ECO at
 `8c9a564` (die run 14), and the testbench figures from this commit. The ECO at this commit sizes
 the tile input drivers to 28 ps instead of 36 ps, which no sign-off has judged yet.
@@ -43,7 +44,7 @@ covers 100% of the RTL's lines and branches.
 | Scan chains, die | 16, balanced within 1% | 2,374 to 2,375 flops (0.04% apart), every chain shifts | `make check-scan-top`, die run 14 |
 | SLVT share per level | at most 35% of instances | tile 1.03%, top 1.77% (2.22% of its logic cells) | `make check-vt`, tile run 08, die run 14 |
 | Static IR drop, tile share at 1.0 x | 0.8% | 0.306% VDD, 0.283% VSS (20.1 mW) | signoff and `make check-flat-ir-tile`, tile run 08 |
-| Static IR drop, top share at 1.0 x | 1.6% | 0.96% VDD, 0.95% VSS from the bumps to the tile pins (169 mW) | signoff, die run 12 |
+| Static IR drop, top share at 1.0 x | 1.6% | 0.958% VDD, 0.953% VSS from the bumps to the tile pins (168.3 mW) | signoff, die run 14 |
 | Static IR drop at 1.25 x peak power, flat | at most 3% per rail | VDD 1.507%, VSS 1.252% (241.2 mW, bumps only), worst in `u_tile3` | `make check-flat-ir`, die run 14 with tile run 08 |
 | Peak workload power per tile | reported from extracted netlist activity | 23.16 mW (`peak_windows`, typical corner), 8.5% above the testbench's workload | `make check-peak-streams`, tile run 08 |
 | Tile size | 26,000 instances (estimate) | 26,428 cells after synthesis, 27,192 placed | tile run 08 |
