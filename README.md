@@ -18,10 +18,11 @@ both modes, and passes DRC, LVS, equivalence with every tile input, the RTL chec
 gate-level runs, coverage and mutants, flat timing across both levels in both modes, the flat drop
 at 1.25 times the peak, and its scan, Vt, four-state reset and floorplan checks. It misses the
 tile views' 40 ps edge limit at 16 tile inputs (worst 47.9 ps), the one item of its sign-off
-that failed besides two pending rows for the setup and hold that it now meets. The tile's figures come from its
-build at commit `554ddc7` (tile run 08), the die's from its stages at `e974453` and its ECO at
-`8c9a564` (die run 14), and the testbench figures from this commit. The ECO at this commit sizes
-the tile input drivers to 28 ps instead of 36 ps, which no sign-off has judged yet.
+that failed besides two pending rows for the setup and hold that it now meets. The tile's
+figures come from its build at commit `554ddc7` (tile run 08), the die's from its stages at
+`e974453` and its ECO at `8c9a564` (die run 14), and the testbench figures from this commit.
+The ECO at this commit sizes the tile input drivers to 28 ps instead of 36 ps, which no
+sign-off has judged yet.
 
 The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
 (commits `abcfe4c` and `ba6b7d6`), and the top gained a reset register for each tile and two scan
