@@ -50,13 +50,15 @@ proc eco_block_repairs {} {
   }
 }
 
-# Size up the driver of each tile input whose edge is over 70% of the views' limit
+# Size up the driver of each tile input whose edge is over 90% of the views' limit
 # The pins lie up to 57 um inside the notch, where no top cell may stand, so a buffer added at the
 # spine leaves the same wire to the pin, and only a stronger driver shortens the edge. The
 # stages' estimates miss these wires: die run 13 routed 199 such pins over 40 ps, up to 46 ps
 # behind a BUFx4f and 83 ps behind a BUFx2, none of them over the limit at the global route. The
 # ECO routes every net again after the sizing, and in die run 14, sized to 36 ps, 16 pins came
-# out of that routing at 40.1 to 47.9 ps.
+# out of that routing at 40.1 to 47.9 ps. Sized to 28 ps instead (die run 15), 3 pins came out
+# over 40 ps, but the larger drivers loaded the nets ahead of them past the kit's 320 ps at FF on
+# 20 pins, and setup fell from +15.7 to +1.0 ps on the ECO's extraction.
 proc size_tile_input_drivers {} {
   set limit_ps ""
   foreach lib $::env(SLOW_LIBS) {
@@ -69,7 +71,7 @@ proc size_tile_input_drivers {} {
   if {$limit_ps eq ""} {
     error "eco: no input edge limit in the tile's slow view"
   }
-  set target_ps [expr {0.7 * $limit_ps}]
+  set target_ps [expr {0.9 * $limit_ps}]
   set sizes {
     BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
     INV {INVxp33 INVxp67 INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
