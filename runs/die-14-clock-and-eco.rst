@@ -245,10 +245,30 @@ own tree were shorter.
 Not run or not closed
 ---------------------
 
-- 16 tile inputs stay over their 40 ps edge after the ECO. The ECO now sizes
-  the drivers to 28 ps (70% of the limit), which has not been routed and
-  judged.
+- 16 tile inputs stay over their 40 ps edge after the ECO. Sizing their
+  drivers to 28 ps (die run 15, below) left 3 and broke the kit's limit at FF
+  on 20 pins ahead of them.
 - ``make signoff`` did not start from an empty build folder: the tile's stages
   and views of tile run 08 were kept, since none of their inputs had changed.
 - A second ECO round that routed only its 550 touched nets was stopped at 20%
   of the detailed router's first pass with 134,354 violations.
+
+Die run 15: the drivers sized to 28 ps
+--------------------------------------
+
+The ECO was run again on die run 14's finished database before its ECO, with
+the tile input drivers sized to 28 ps (70% of the limit) instead of 36 ps. It
+took 1,553 steps and left 59 pins over 28 ps, changed 513 cells and routed
+every net again (77 minutes on 12 threads beside other runs). On its own
+extraction it ended at setup +1.0 ps and hold +4.7 ps. Its sign-off, started
+on that database, reported within its first minutes::
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst u_tile0/fig_data[11] 0.0457 ns (at most 0.04), u_tile4/fig_data[0] 0.04264 ns (at most 0.04)
+           fail slew/func/TT: 1 pins over; worst u_tile0/fig_data[11] 0.04016 ns (at most 0.04)
+           fail slew/func/FF: 20 pins over; worst _8533_/A2 0.3291 ns (at most 0.32), _8543_/A2 0.329 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed
+
+Fewer tile inputs miss, but the larger drivers load the nets ahead of them
+past the kit's limit at FF, and setup falls by 14.7 ps on the ECO's
+extraction. The flow keeps the 36 ps of die run 14.

@@ -21,8 +21,8 @@ tile views' 40 ps edge limit at 16 tile inputs (worst 47.9 ps), the one item of 
 that failed besides two pending rows for the setup and hold that it now meets. The tile's
 figures come from its build at commit `554ddc7` (tile run 08), the die's from its stages at
 `e974453` and its ECO at `8c9a564` (die run 14), and the testbench figures from this commit.
-The ECO at this commit sizes the tile input drivers to 28 ps instead of 36 ps, which no
-sign-off has judged yet.
+The flow at this commit gives the same die: its ECO routes every net again, as die run 14's did
+with its 1,279 touched nets.
 
 The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
 (commits `abcfe4c` and `ba6b7d6`), and the top gained a reset register for each tile and two scan
@@ -104,8 +104,10 @@ Every open item stands in `signoff/pending` with its figure.
 - 16 tile inputs exceed the views' 40 ps edge at SS after the die's ECO, worst 47.9 ps (die run
   14, 199 pins in die run 13). The pins lie up to 57 um inside the notch, where no top cell may
   stand, so only a stronger driver at the spine shortens the edge. The ECO sized these drivers to
-  36 ps and then routed every net again, and the new wires moved the edges by up to 12 ps. The
-  ECO at this commit sizes them to 28 ps, which has not been routed and judged.
+  36 ps and then routed every net again, and the new wires moved the edges by up to 12 ps. Sized
+  to 28 ps (die run 15), 3 tile inputs stayed over 40 ps, but the larger drivers loaded the nets
+  ahead of them past the kit's 320 ps at FF on 20 pins, so the flow stays at 36 ps. Shorter
+  wires to these pins, or an ECO round that keeps the other wires, would close this.
 - Routing only the nets that an ECO touches, around the kept wires, left 95,097 to 177,249
   violations in the detailed router's first pass in three trials (550 to 7,551 touched nets, die
   runs 12 to 14). The ECO therefore routes every signal net again, which takes about 70 minutes
