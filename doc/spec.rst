@@ -668,6 +668,13 @@ its registers on tile-port paths against that budget at every corner. Flat
 timing across both netlists, with the eight tile instances extracted, is the
 check of this balance (Homburg-RAST design review, row R10).
 
+Each column's two tile ``clk`` pins are driven from the trunk beside the
+column's tap, ahead of the tap's own tree, so that the top's registers need
+less added delay to meet the tile's registers. The registers of the broadcast
+entry are clocked about 50 ps ahead of the other registers at SS. They drive
+the figure pins of all eight tiles across the spine, while their own inputs
+come from the relay beside them.
+
 
 Port budgets
 ============
