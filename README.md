@@ -67,7 +67,7 @@ the tile through global placement with the flow's checks and the floorplan check
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `finish`, `views` | one flow stage, `BLOCK=rast_tile` or `BLOCK=rast_top`, into `build/BLOCK/` |
 | `make ci-tile` | the tile through placement with the flow's checks |
 | `make eco BLOCK=rast_top` | the die's ECO on its finished database (`flow/rast_top/eco.tcl`), once for each finished database |
-| `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI, about four and a half hours on this machine (die run 14) |
+| `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI, about four and a half hours on this machine by the stage times of tile run 08 and die run 14 |
 | `make check-scan-tile`, `check-scan-top` | scan shift simulation (Verilator) through every chain of the finished netlist, flop by flop |
 | `make check-xprop` | four-state reset simulation (Icarus) of the RTL and the netlists |
 | `make check-vt-tile`, `check-vt-top` | SLVT share of each level |
