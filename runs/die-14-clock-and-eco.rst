@@ -260,8 +260,9 @@ The ECO was run again on die run 14's finished database before its ECO, with
 the tile input drivers sized to 28 ps (70% of the limit) instead of 36 ps. It
 took 1,553 steps and left 59 pins over 28 ps, changed 513 cells and routed
 every net again (77 minutes on 12 threads beside other runs). On its own
-extraction it ended at setup +1.0 ps and hold +4.7 ps. Its sign-off, started
-on that database, reported within its first minutes::
+extraction it ended at setup +1.0 ps and hold +4.7 ps. Its sign-off was
+stopped after about four minutes, so DRC, LVS, routing, power, drop and
+mutants were not run on it. These checks had been judged by then::
 
    OPEN  electrical   7 of 13 items passed
            fail slew/func/SS: 3 pins over; worst u_tile0/fig_data[11] 0.0457 ns (at most 0.04), u_tile4/fig_data[0] 0.04264 ns (at most 0.04)

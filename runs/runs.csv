@@ -47,4 +47,4 @@ die-14,rast_top,signoff,19.8,0,4.9,0,0,1819.5,11361,,after the ECO: setup hold d
 die-14,rast_top,flat,3.3,0,6.3,,,,,,flat with tile run 08 in both modes: func setup +3.3 ps hold +6.3 ps; shift hold +6.7 ps; flat drop at 1.25 x peak VDD 1.507% VSS 1.252%
 die-14b,rast_top,eco,,,,,,,,,trial: second ECO round on die run 14 routing only its 550 touched nets around the kept wires; 134354 violations at 20% of the detailed router's first pass; stopped
 die-13d,rast_top,eco,,,,,,,,,trial: ECO on die run 13 routing only its 7551 touched nets (cells within 1 um of 435 changed ones) around the kept wires; 95097 violations at 40% of the detailed router's first pass; stopped
-die-15,rast_top,eco,1.0,0,4.7,0,0,,11361,,ECO on die run 14's database before its ECO with the tile input drivers sized to 28 ps: 1553 steps; 513 cells changed; every net routed again in 77 min; sign-off slew 3 tile inputs over 40 ps at SS and 20 pins over 320 ps at FF; slack passes
+die-15,rast_top,eco,1.0,0,4.7,0,0,,11361,,ECO on die run 14's database before its ECO with the tile input drivers sized to 28 ps: 1553 steps; 513 cells changed; every net routed again in 77 min; sign-off stopped after 4 minutes: slew 3 tile inputs over 40 ps at SS and 20 pins over 320 ps at FF; slack passes; drc lvs and later checks not run
