@@ -13,15 +13,15 @@ floorplan and budgets are in the specification (Homburg-RAST specification),
 and its ports and registers in the interface document (Homburg-RAST
 interface).
 
-The die is not yet signed off. The tile passes its own sign-off in the run
-of record, which rebuilt it from an empty build folder (tile run 09, and
-again unchanged as tile run 10 at release 1.0). The die of release 1.0 (die
-run 17, the same as die run 16b) misses the views' edge limit at 6 tile
-inputs. A third ECO session, added after release 1.0, clears them and the
-die's sign-off then passes (die run 17b), but that die has not yet come out
-of one ``make signoff`` from a clean checkout, and its hand-off has not been
-gathered. The figures below are those of release 1.0 unless they name die
-run 17b, and the open items are listed under `Known limits`_.
+Both levels are signed off at release 1.1. One ``make signoff`` from a clean
+checkout with an empty build folder rebuilt the tile (tile run 11) and the die
+with its three ECO sessions (die run 18), and both passed their sign-off and
+the release bars, with the project's own checks passing. Release 1.0, whose
+die missed the tile views' 40 ps edge limit at 6 tile inputs, is superseded.
+Figures that name die run 16b come from the first two ECO sessions, which die
+run 18 repeats unchanged; the third session resizes 21 drivers of tile inputs
+and routes only their 42 nets again. The open items are listed under
+`Known limits`_.
 
 
 What you receive
@@ -65,12 +65,12 @@ file. A file that no sign-off run has judged is marked "not judged".
    * - GDS
      - die
      - full layout with the eight tiles' own GDS in it
-     - streamed after the ECO of die run 16b and judged by its sign-off,
-       which missed no limit but the edge at 6 tile inputs
+     - streamed after the ECO of die run 18 and judged by its sign-off,
+       which passed
    * - netlist and SPEF
      - die
      - routed netlist of the top and its parasitics
-     - from die run 16b after its ECO, judged by its sign-off
+     - from die run 18 after its ECO, judged by its sign-off
    * - LEF and Liberty
      - die
      -
@@ -79,15 +79,16 @@ file. A file that no sign-off run has judged is marked "not judged".
      - tile and die
      - clock, case analysis, drivers, loads and port budgets
      - written, and read by both levels' sign-off in the run of record
-       (tile run 09, die run 16b)
+       (tile run 11, die run 18)
    * - peak workload
      - die
      - five streams with their expected output, and the tile power of each
-     - measured on the finished tile (tile run 09)
+     - measured on the finished tile (tile run 11, the same figures as
+       tile run 09)
    * - drop maps
      - die
      - flat static drop of each rail at 1.25 times the peak power
-     - die run 16b after its ECO, with tile run 09
+     - die run 18 after its ECO, with tile run 11
    * - grid and Vt figures
      - tile and die
      - tables and a picture of each level's grid, and the Vt mix
@@ -471,20 +472,19 @@ instances. The specification's limit is 35% of the instances of each level.
 Known limits
 ============
 
-- The die of release 1.0 has no passing sign-off run. After its ECO it
-  meets setup and hold, also in flat timing, and misses the tile views' 40 ps
-  edge limit at 6 tile inputs, worst 43.0 ps (die runs 16b and 17). These
-  pins lie 30 to 58 um inside the notch, where no top cell may stand, and the
-  wire there sets their edge.
+- The die's margins are thin. Before the ECO's third session 6 tile inputs
+  miss the tile views' 40 ps edge limit, worst 43.0 ps, because these pins lie
+  30 to 58 um inside the notch, where no top cell may stand, and the wire there
+  sets their edge. After it the worst tile input is at 39.5 ps on the flow's
+  extraction, and flat setup in ``func`` at SS is +3.0 ps (die run 18).
 - The die's ECO sizes the drivers of the tile inputs to 36 ps (90% of the
   views' limit), routes every signal net again, writes the routed database
   and extracts once. It then swaps the drivers of the tile inputs still over
   36 ps to SLVT, which has the same footprint and moves no wire, on the
-  written database in a session of its own (49 drivers in die run 16b). After
-  release 1.0 a third session sizes the drivers still over 36 ps on the
-  routed wires and routes only their nets again (21 drivers and 42 nets in
-  die run 17b, after which no tile input is over 40 ps and the die passes
-  its sign-off with setup +19.3 ps and hold +4.8 ps).
+  written database in a session of its own (49 drivers). A third session
+  sizes the drivers still over 36 ps on the routed wires and routes only
+  their nets again (21 drivers and 42 nets in die run 18, after which the
+  die passes its sign-off with setup +19.3 ps and hold +4.8 ps).
 - The die has no LEF or Liberty view.
 - The tile pitch is not two bump pitches, so the bumps fall differently over
   each tile, and the east tiles drop most. The flat drop analysis takes M8

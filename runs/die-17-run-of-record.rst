@@ -147,7 +147,7 @@ visits the whole die in each pass however few nets changed::
    eco_resize: u_tile2/fig_data[2] at 42.5 ps, driver wire8570 from BUFx6f_ASAP7_75t_SL to BUFx16f_ASAP7_75t_SL, now 36.1 ps
    eco_resize: u_tile2/fig_valid at 41.7 ps, driver wire8518 from BUFx10_ASAP7_75t_SL to BUFx16f_ASAP7_75t_SL, now 38.2 ps
    eco_resize: 21 cells resized, 42 nets routed again
-   [INFO DRT-0199]   Number of violations = 516.      (0th pass, then 280, 279 and 0)
+   [INFO DRT-0199]   Number of violations = 516.      (0th pass, then 280, 279, 11 and 0)
    timing: 6_resize_after setup WNS 9.6 ps TNS 0.0 ps (slow), hold WNS 8.2 ps (fast)
    eco_resize: 0 tile inputs over 40 ps after the routing
 

@@ -8,30 +8,26 @@ each pixel to 4-bit gray, and the top gathers 32 gray pixels a cycle onto a 128-
 the blanking drivers. The die is built in ASAP7 at 1.1 GHz: eight copies of the L-shaped tile
 `rast_tile` in two mirrored rows, and the top `rast_top` in the spine between them.
 
-![The routed die of run 17b, M1 to M6: eight L-shaped tiles in two mirrored rows, the top's wires entering each notch from the spine](runs/die-17b.png)
+![The routed die of run 18, M1 to M6: eight L-shaped tiles in two mirrored rows, the top's wires entering each notch from the spine](runs/die-18.png)
 
-Release 1.0 is commit `b798378`. `make signoff SIGNOFF_FLAGS=--record` ran from a clean checkout
-of it with an empty build folder on this machine, once to its end (tile run 10 and die run 17,
-`runs/die-17-run-of-record.rst`, 18:41 to 22:55, both levels to GDS in 3 h 13 min): 15 steps
-passed, the tile gave SIGNOFF PASS, and the die SIGNOFF OPEN on 6 tile inputs over the tile
-views' 40 ps edge (worst 43.0 ps), with every other check and the project's own checks passing.
-`make handoff` gathered the hand-off of release 1.0 from that build in 26 seconds.
+The design is signed off at commit `258fdbb`. `make signoff SIGNOFF_FLAGS=--record` ran from a
+clean checkout of it with an empty build folder on this machine, once to its end (tile run 11
+and die run 18, `runs/die-18-run-of-record.rst`, 01:01 to 05:35, both levels to GDS with the
+die's ECO in 3 h 44 min): 15 steps passed, both levels gave SIGNOFF PASS (the tile 27 checks, the
+die 29), the project's own checks passed, and `signoff/pending` holds no row. `signoff run
+--release` then passed on both levels on that build (the tile 28 checks, the die 30), and
+`make handoff` gathered the hand-off from it. This is release 1.1; release 1.0 was commit
+`b798378`, whose die missed the tile views' 40 ps edge at 6 tile inputs.
 
-Commit `bcf5749` gave the die's ECO a third session, which sizes those drivers on the routed
-wires and routes only their nets again. Run by hand on a copy of die run 17's build (die run
-17b), it brought every tile input under 40 ps, and the die's sign-off then gave SIGNOFF PASS with
-the project's own checks passing. The design is **not yet signed off** by the project's rule:
-`make signoff` has not yet run from a clean checkout at `bcf5749` or later, which would take about
-5 h 25 min here.
-
-- The tile `rast_tile` is signed off: SIGNOFF PASS (27 checks) in tile run 10, and with
-  `signoff run signoff/rast_tile.toml --release` on the same inputs in tile run 09 (27 checks,
-  36 minutes), with its own scan, Vt, floorplan, peak-stream and drop checks passing.
-- The die `rast_top` passes its sign-off in die run 17b (SIGNOFF PASS, 29 checks): setup +19.3 ps at SS
-  and hold +4.8 ps at FF in both modes, DRC, LVS, routing, equivalence with every tile input, the
-  RTL check, the gate-level runs, coverage, mutants and `levels`, and its own checks (scan shift of
-  all 16 chains, four-state reset, flat timing across both levels in both modes, SLVT share,
-  floorplan and channels, flat drop at 1.25 times the peak) pass. `signoff/pending` holds no row.
+- The tile `rast_tile`: SIGNOFF PASS (27 checks) in tile run 11, with its own scan, Vt,
+  floorplan, peak-stream and drop checks passing; the same figures as tile runs 09 and 10.
+- The die `rast_top`: SIGNOFF PASS (29 checks) in die run 18: setup +19.3 ps at SS and hold
+  +4.8 ps at FF in both modes, slew (every tile input under the views' 40 ps), DRC, LVS,
+  routing, equivalence with every tile input, the RTL check, the gate-level runs, coverage,
+  mutants and `levels`; its own checks (scan shift of all 16 chains, four-state reset, flat
+  timing across both levels in both modes, SLVT share, floorplan and channels, flat drop at 1.25
+  times the peak) pass. Its netlist and DEF are the same files as those of die run 17b, which
+  applied the ECO's third session by hand.
 
 The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
 (commits `abcfe4c` and `ba6b7d6`), and the top gained a reset register for each tile and two scan
@@ -40,29 +36,29 @@ covers 100% of the RTL's lines and branches.
 
 ## Targets and measured results
 
-Each figure names its run and the commit whose flow produced it. Die run 17b is die run 17 of
-`b798378` with the ECO's third session of `bcf5749`; the tile's stages are the same at both commits.
+Each figure names its run and the commit whose flow produced it. Tile run 11 and die run 18 are
+the run of record at `258fdbb`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, tile | 909 ps at SS 0.63 V 100 C, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +22.9 ps (SS), hold +8.0 ps (FF), both modes, extracted | signoff, tile run 10 (`b798378`) |
-| Clock, die | as above | setup +19.3 ps (SS), hold +4.8 ps (FF), both modes, extracted | signoff, die run 17b (`bcf5749`) |
-| Clock, flat across both levels | as above | setup +3.0 ps (SS), hold +6.3 ps (FF) in `func`; hold +6.7 ps (FF) in `shift` | `make check-flat-timing`, die run 17b (`bcf5749`) with tile run 10 (`b798378`) |
-| Slew | Liberty limits, 40 ps at the tile's data inputs | both levels pass; worst tile input 39.5 ps at SS on the flow's extraction (6 over, worst 43.0 ps, in die run 17 before the third session) | signoff, tile run 10 (`b798378`), die run 17b (`bcf5749`) |
-| Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload`, signoff (bench), tile run 10 (`b798378`) |
-| Close to last gray pixel | at most 20 cycles | 18 | testbench `+test=workload`, signoff (bench), tile run 10 (`b798378`) |
-| Figure input, pixel output delay | 500 ps, 455 ps | met in the die's sign-off (port budgets from the mean clock arrival) | signoff, die run 17b (`bcf5749`) |
-| Tile utilization | 52% | 51.2% routed over the L | `make check-floorplan-final`, tile run 10 (`b798378`) |
-| Channels between tiles | at most 10 um | 2.352 um (tile pitch 123.84 um) | `make check-die-final`, die run 17b (`bcf5749`) |
-| Scan chains, die | 16, balanced within 1% | 2,374 to 2,375 flops (0.04% apart), every chain shifts | `make check-scan-top`, die run 17b (`bcf5749`) |
-| SLVT share per level | at most 35% of instances | tile 1.03%, top 2.18% (2.65% of its logic cells) | `make check-vt-tile`, `check-vt-top`, tile run 10 (`b798378`), die run 17b (`bcf5749`) |
-| Static IR drop, tile share at 1.0 x | 0.8% | 0.306% VDD, 0.283% VSS (20.1 mW) | signoff and `make check-flat-ir-tile`, tile run 10 (`b798378`) |
-| Static IR drop, top share at 1.0 x | 1.6% | 0.958% VDD, 0.953% VSS from the bumps to the tile pins (168.3 mW) | signoff, die run 17b (`bcf5749`) |
-| Static IR drop at 1.25 x peak power, flat | at most 3% per rail | VDD 1.507%, VSS 1.252% (241.2 mW, bumps only), worst in `u_tile3` | `make check-flat-ir`, die run 17b (`bcf5749`) with tile run 10 (`b798378`) |
-| Peak workload power per tile | reported from extracted netlist activity | 23.16 mW (`peak_windows`, typical corner), 8.5% above the testbench's workload | `make check-peak-streams`, tile run 10 (`b798378`) |
-| Tile size | 26,000 instances (estimate) | 26,428 cells after synthesis, 27,192 placed | tile run 10 (`b798378`) |
-| Top size | 16,000 instances (estimate) | 6,093 cells after synthesis, 11,361 placed with its repeaters, clock and hold buffers | die run 17b (`bcf5749`) |
-| Die | about 224,000 instances placed | 228,897 (8 x 27,192 + 11,361), taps and fill aside | die run 17b (`bcf5749`) |
+| Clock, tile | 909 ps at SS 0.63 V 100 C, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +22.9 ps (SS), hold +8.0 ps (FF), both modes, extracted | signoff, tile run 11 (`258fdbb`) |
+| Clock, die | as above | setup +19.3 ps (SS), hold +4.8 ps (FF), both modes, extracted | signoff, die run 18 (`258fdbb`) |
+| Clock, flat across both levels | as above | setup +3.0 ps (SS), hold +6.3 ps (FF) in `func`; hold +6.7 ps (FF) in `shift` | `make check-flat-timing`, die run 18 (`258fdbb`) with tile run 11 (`258fdbb`) |
+| Slew | Liberty limits, 40 ps at the tile's data inputs | both levels pass; worst tile input 39.5 ps at SS on the flow's extraction (6 over, worst 43.0 ps, before the ECO's third session) | signoff, tile run 11 (`258fdbb`), die run 18 (`258fdbb`) |
+| Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload`, signoff (bench), tile run 11 (`258fdbb`) |
+| Close to last gray pixel | at most 20 cycles | 18 | testbench `+test=workload`, signoff (bench), tile run 11 (`258fdbb`) |
+| Figure input, pixel output delay | 500 ps, 455 ps | met in the die's sign-off (port budgets from the mean clock arrival) | signoff, die run 18 (`258fdbb`) |
+| Tile utilization | 52% | 51.2% routed over the L | `make check-floorplan-final`, tile run 11 (`258fdbb`) |
+| Channels between tiles | at most 10 um | 2.352 um (tile pitch 123.84 um) | `make check-die-final`, die run 18 (`258fdbb`) |
+| Scan chains, die | 16, balanced within 1% | 2,374 to 2,375 flops (0.04% apart), every chain shifts | `make check-scan-top`, die run 18 (`258fdbb`) |
+| SLVT share per level | at most 35% of instances | tile 1.03%, top 2.18% (2.65% of its logic cells) | `make check-vt-tile`, `check-vt-top`, tile run 11 (`258fdbb`), die run 18 (`258fdbb`) |
+| Static IR drop, tile share at 1.0 x | 0.8% | 0.306% VDD, 0.283% VSS (20.1 mW) | signoff and `make check-flat-ir-tile`, tile run 11 (`258fdbb`) |
+| Static IR drop, top share at 1.0 x | 1.6% | 0.958% VDD, 0.953% VSS from the bumps to the tile pins (168.3 mW) | signoff, die run 18 (`258fdbb`) |
+| Static IR drop at 1.25 x peak power, flat | at most 3% per rail | VDD 1.507%, VSS 1.252% (241.2 mW, bumps only), worst in `u_tile3` | `make check-flat-ir`, die run 18 (`258fdbb`) with tile run 11 (`258fdbb`) |
+| Peak workload power per tile | reported from extracted netlist activity | 23.16 mW (`peak_windows`, typical corner), 8.5% above the testbench's workload | `make check-peak-streams`, tile run 11 (`258fdbb`) |
+| Tile size | 26,000 instances (estimate) | 26,428 cells after synthesis, 27,192 placed | tile run 11 (`258fdbb`) |
+| Top size | 16,000 instances (estimate) | 6,093 cells after synthesis, 11,361 placed with its repeaters, clock and hold buffers | die run 18 (`258fdbb`) |
+| Die | about 224,000 instances placed | 228,897 (8 x 27,192 + 11,361), taps and fill aside | die run 18 (`258fdbb`) |
 
 ## Using the repository
 
@@ -79,7 +75,7 @@ the tile through global placement with the flow's checks and the floorplan check
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `finish`, `views` | one flow stage, `BLOCK=rast_tile` or `BLOCK=rast_top`, into `build/BLOCK/` |
 | `make ci-tile` | the tile through placement with the flow's checks |
 | `make eco BLOCK=rast_top` | the die's ECO on its finished database, once for each finished database, always from the finish stage's copy `6_pre_eco.odb`: `flow/rast_top/eco.tcl` (repair, every net routed again), `flow/lib/eco_write.tcl` (the changes that keep every wire), then `flow/rast_top/eco_resize.tcl` (tile input drivers sized on the routed wires, only their nets routed again) |
-| `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI: 4 h 14 min on this machine at `b798378` (run 17, both levels to GDS in 3 h 13 min), and about 69 minutes more for the ECO's third session from `bcf5749` on |
+| `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI: 4 h 34 min on this machine at `258fdbb` (run of record, tile run 11 and die run 18; both levels to GDS with the die's three ECO sessions in 3 h 44 min) |
 | `make check-scan-tile`, `check-scan-top` | scan shift simulation (Verilator) through every chain of the finished netlist, flop by flop |
 | `make check-xprop` | four-state reset simulation (Icarus) of the RTL and the netlists |
 | `make check-vt-tile`, `check-vt-top` | SLVT share of each level |
@@ -111,28 +107,24 @@ with pytest and docutils. The kit is ASAP7 as installed with OpenROAD-flow-scrip
 
 ## Open items
 
-`signoff/pending` holds no row: die run 17b passes every sign-off check at both levels.
+`signoff/pending` holds no row: the run of record (tile run 11, die run 18) passes every sign-off
+check at both levels. What remains are weaknesses, not misses:
 
-- `make signoff` has not run from a clean checkout at `bcf5749` or later. Die run 17b applied the
-  ECO's third session by hand to a copy of die run 17's build and ran the die's sign-off and own
-  checks by their commands; the database equals what make gives at `bcf5749`, but the design
-  counts as signed off only after one such run to its end. `signoff run --release` and
-  `make handoff` have not run on die run 17b.
 - The ECO's third session routes 42 nets again in 66 minutes, because the detailed router visits
-  the whole die in each pass (516 violations after the first, none after the fourth). Routing
+  the whole die in each pass (516 violations after the first pass, 280, 279 and 11 after the next three, none after the
+  fifth). Routing
   only the nets that the first session touches, 550 to 7,551 of them, had not converged in three
   earlier trials (die runs 12 to 14), so that session still routes every signal net again.
 - The margins are thin: the worst tile input edge is 39.5 ps against 40 ps on the flow's
-  extraction, and flat setup in `func` is +3.0 ps (die run 17b).
+  extraction, and flat setup in `func` is +3.0 ps (die run 18).
 - The third session repeats the first session's lock-and-legalise steps (`flow/lib/eco.tcl`) and
   the second's write steps (`flow/lib/eco_write.tcl`), and the second session streams a GDS that
   the third replaces. The two procedures that find the tile inputs over the limit were moved
-  unchanged from `flow/rast_top/eco.tcl` into `flow/rast_top/tile_inputs.tcl`, which both read,
-  after die run 17b.
+  unchanged from `flow/rast_top/eco.tcl` into `flow/rast_top/tile_inputs.tcl`, which both read.
 - The global router's `-resistance_aware` option took the die's setup at global route from
   -45.7 to +8.7 ps in trial 16c; it has not been run through detailed routing.
 - The tile's views read 27 to 33 ps better than flat timing in setup on the outputs, since one
   clock-to-output table serves setup and hold and carries the early derate. The paths from the
-  tiles' outputs have 90.6 ps or more of setup in flat timing (die run 17b).
+  tiles' outputs have 90.6 ps or more of setup in flat timing (die run 18).
 - The top has 11,361 of its own instances against the plan's estimate of 16,000; nothing is added
   to reach an estimate.
