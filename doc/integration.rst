@@ -20,8 +20,10 @@ the release bars, with the project's own checks passing. Release 1.0, whose
 die missed the tile views' 40 ps edge limit at 6 tile inputs, is superseded.
 Figures that name die run 16b come from the first two ECO sessions, which die
 run 18 repeats unchanged; the third session resizes 21 drivers of tile inputs
-and routes only their 42 nets again. The open items are listed under
-`Known limits`_.
+and routes only their 42 nets again, which moves such figures slightly (the
+mean clock arrival at the top's registers, late, SS, from 538.1 to 539.0 ps,
+die run 17b, whose netlist and DEF die run 18 repeats). The open items are
+listed under `Known limits`_.
 
 
 What you receive

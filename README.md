@@ -110,10 +110,10 @@ with pytest and docutils. The kit is ASAP7 as installed with OpenROAD-flow-scrip
 `signoff/pending` holds no row: the run of record (tile run 11, die run 18) passes every sign-off
 check at both levels. What remains are weaknesses, not misses:
 
-- The ECO's third session routes 42 nets again in 66 minutes, because the detailed router visits
-  the whole die in each pass (516 violations after the first pass, 280, 279 and 11 after the next three, none after the
-  fifth). Routing
-  only the nets that the first session touches, 550 to 7,551 of them, had not converged in three
+- The ECO's third session routes 42 nets again in 54 minutes, 51 of them in the detailed router,
+  because the router visits the whole die in each pass (516 violations after the first pass, 280,
+  279 and 11 after the next three, none after the fifth; die run 18). Routing only the nets that
+  the first session touches, 550 to 7,551 of them, had not converged in three
   earlier trials (die runs 12 to 14), so that session still routes every signal net again.
 - The margins are thin: the worst tile input edge is 39.5 ps against 40 ps on the flow's
   extraction, and flat setup in `func` is +3.0 ps (die run 18).
