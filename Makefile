@@ -10,7 +10,7 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 12
 LEVELS := rast_tile rast_top
 
-.PHONY: ci bench cases check-cases model-test docs-check signoff-function signoff-early-tile signoff-early-top \
+.PHONY: ci bench cases check-cases model-test docs-check signoff-function $(addprefix signoff-function-,$(LEVELS)) signoff-early-tile signoff-early-top \
   signoff build-tile build-top signoff-tile signoff-top check-floorplan-final check-die-final check-flat-timing \
   check-peak-streams check-flat-ir-tile check-flat-ir flat-timing-views handoff
 
@@ -39,9 +39,11 @@ docs-check:
 	  || { echo "docs-check: $$f fails"; exit 1; }; done; echo "docs-check: documents parse"
 
 # Signoff: lock, design and bench (mutants once the bench passes) at both levels
-signoff-function:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_JOBS) --out build/signoff/function_$$level || exit 1; done
+signoff-function: $(addprefix signoff-function-,$(LEVELS))
+
+# One level's function checks
+$(addprefix signoff-function-,$(LEVELS)): signoff-function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_JOBS) --out build/signoff/function_$*
 
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
@@ -53,17 +55,32 @@ signoff-early-top:
 	$(MAKE) synth BLOCK=rast_top
 	signoff run signoff/rast_top.toml --early build/rast_top/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_rast_top
 
-# Continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test check-cases docs-check signoff-function ci-tile signoff-early-tile signoff-early-top
+# Continuous integration: every step runs, CI_PARALLEL of them side by side, each into its log in
+# build/ci_steps/, which is printed whole when the step ends; the last line counts them. The die's
+# function checks take longest and start first; the tile's early checks read its placed database.
+CI_STEPS := signoff-function-rast_top ci-tile signoff-function-rast_tile model-test check-cases docs-check \
+  signoff-early-tile signoff-early-top
+CI_PARALLEL ?= 3
+CI_DIR := build/ci_steps
 ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory --output-sync=target -j$(CI_PARALLEL) $(addprefix $(CI_DIR)/,$(CI_STEPS))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	  if grep -qx passed $(CI_DIR)/$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# One CI step: its outcome goes to a file, so that the steps after it still run
+$(CI_DIR)/%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* >$(CI_DIR)/$*.log 2>&1; then outcome=passed; else outcome=FAILED; fi; \
+	echo $$outcome >$@; \
+	echo "ci: step $* started at $$(date -d @$$start +%H:%M:%S)"; cat $(CI_DIR)/$*.log; \
+	echo "ci: $* $$outcome in $$(( $$(date +%s) - start )) s"
+
+$(CI_DIR)/signoff-early-tile: $(CI_DIR)/ci-tile
 
 # Full sign-off from a clean checkout: both levels to GDS, then signoff at each level and the own
 # checks, side by side where their inputs allow. Every step runs, each into its log in

@@ -152,6 +152,13 @@ Flat timing and drop, with the tile of run 11::
    flat_ir: VDD worst drop 10.547 mV, 1.507% of 0.70 V at u_tile3/clkbuf_leaf_272_clk_regs; worst tile u_tile3 at 1.507%; within the limit of 3%
    flat_ir: VSS worst drop 8.767 mV, 1.252% of 0.70 V at u_tile3/clkbuf_5_5__f_clk_regs; worst tile u_tile3 at 1.252%; within the limit of 3%
 
+The drop maps of this run are ``runs/die-18-vdd.png`` and
+``runs/die-18-vss.png``, written by ``scripts/flat_ir_map.py`` in
+``check-flat-ir`` (``build/flat_ir/``); the worst tile is ``u_tile3``, at the
+east end of the south row, whose east edge (x = 512.9 um) lies 30 um past
+the last VDD bump on the spine (x = 482.8 um) and 76 um past the last one in
+the south row of bumps (x = 436.4 um).
+
 The worst setup path through a tile's outputs has 90.6 ps in flat timing
 (``build/flat_timing/func.rpt``), as in die run 17b.
 
