@@ -64,9 +64,13 @@ the run of record at `258fdbb`.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the
 reference model's tests, checks that the committed test cases are what the model gives, parses
-the documents, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, takes
+the documents, runs `signoff run --only lock,design,bench,coverage,mutants` on each level, takes
 the tile through global placement with the flow's checks and the floorplan check, and runs
-`signoff run --early` on both levels. Its last line counts the passed and failed steps.
+`signoff run --early` on both levels. Three steps run side by side (`CI_PARALLEL`), the die's
+function checks first since they take longest (754 s, most of it the mutants' proofs over the
+whole die); each step's log is printed whole when it ends, and the last line counts the passed
+and failed steps. `.ci/run` took 12 min 41 s on a clean clone on this machine, against 24 to 25
+minutes with the steps one after another.
 
 | Command | What it does |
 |---|---|
