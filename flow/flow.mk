@@ -170,7 +170,7 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/5_route.odb
 # eco_resize.tcl then sizes cells on the routed wires and routes only their nets again.
 eco: $(BUILD_DIR)/6_eco.done
 $(BUILD_DIR)/6_eco.done: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/5_route.odb \
-    $(addprefix $(FLOW_DIR)/lib/,eco.tcl eco_write.tcl) $(wildcard $(addprefix $(FLOW_DIR)/$(BLOCK)/,eco.tcl eco_resize.tcl tile_inputs.tcl))
+    $(addprefix $(FLOW_DIR)/lib/,eco.tcl eco_write.tcl eco_cells.tcl) $(wildcard $(addprefix $(FLOW_DIR)/$(BLOCK)/,eco.tcl eco_resize.tcl tile_inputs.tcl))
 	@test -f $(FLOW_DIR)/$(BLOCK)/eco.tcl || { echo "eco: $(BLOCK) has no eco.tcl"; exit 1; }
 	if [ ! -f $(BUILD_DIR)/6_pre_eco.odb ] || [ $(BUILD_DIR)/6_final.odb -nt $@ ]; then \
 	  cp $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_pre_eco.odb; fi

@@ -7,6 +7,7 @@
 # that a changed ECO script starts again from it and not from its own earlier result.
 source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/eco_cells.tcl
 open_design $build/6_pre_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -39,16 +40,8 @@ read_extraction 6_eco_before
 if {[eco_clean]} {
   puts "eco: the extracted design is clean, and no cell changes before routing"
 } else {
-  # Note every cell's master and place, fill left out
-  remove_fillers
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-
-  # Follow the changes in the global route from here on
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-  global_route -start_incremental
+  # Note every cell's master and place, and follow the changes in the global route from here on
+  set before [eco_begin]
 
   # Repair on the extracted wires, after the block's own changes (eco_block_repairs in the block's
   # eco.tcl). The nets that change get estimates only.
@@ -59,25 +52,8 @@ if {[eco_clean]} {
   repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 
   # Legalise with the unchanged cells locked, so that only new and resized cells move
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-    } else {
-      incr changed
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  puts "eco: $changed cells new, resized or moved"
+  set changed [eco_legalise_changed $before]
+  puts "eco: [llength $changed] cells new, resized or moved"
 
   # Route every signal net again from the global route. Routing only the changed nets around the
   # kept wires did not serve on the die: 7,507 unrouted nets of a trial on die run 12 left 177,249
@@ -126,11 +102,7 @@ if {[eco_clean]} {
 # Write the routed database, netlist and DEF before the extraction, which drops the router's
 # patches. In die run 16 the database written after it lost them, and sign-off's routing check
 # found 12,212 minimum-area and corner-spacing faults on M2 to M6 and its LVS two missing wires.
-check_placement -verbose
-write_verilog $build/6_final.v
-write_def $build/6_final.def
-save_stage 6_final
-report_cell_kinds
+eco_write_finished
 
 # Extract the routed design once: the changes after it keep every wire
 read_extraction 6_final

@@ -4,6 +4,7 @@
 # {instance master}. A swap between flavours keeps the footprint and pins, so no wire moves.
 source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/eco_cells.tcl
 open_design $build/6_final.odb
 set block [ord::get_db_block]
 
@@ -29,11 +30,12 @@ foreach swap $swaps {
 puts "eco_write: $applied changes applied to the routed database"
 
 # Write the finished views
-check_placement -verbose
-write_verilog $build/6_final.v
-write_def $build/6_final.def
-save_stage 6_final
-report_cell_kinds
+eco_write_finished
 
-# Stream the GDS again
-source $::env(FLOW_DIR)/$::env(BLOCK)/gds.tcl
+# Stream the GDS again, unless the block's third session (eco_resize.tcl) changes the database
+# after this one and streams it
+if {[file exists $::env(FLOW_DIR)/$::env(BLOCK)/eco_resize.tcl]} {
+  puts "eco_write: the GDS is streamed after eco_resize.tcl"
+} else {
+  source $::env(FLOW_DIR)/$::env(BLOCK)/gds.tcl
+}

@@ -6,6 +6,7 @@
 # cells that changed, around the kept wires.
 source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/eco_cells.tcl
 source $::env(FLOW_DIR)/rast_top/tile_inputs.tcl
 set ::env(TIMING_CORNERS) "slow typical fast"
 open_design $build/6_final.odb
@@ -22,14 +23,8 @@ report_stage_timing 6_resize_before
 set limit_ps [tile_input_limit_ps]
 set target_ps [expr {0.9 * $limit_ps}]
 
-# Note every cell's master and place, fill left out
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-global_route -start_incremental
+# Note every cell's master and place, and follow the changes in the global route from here on
+set before [eco_begin]
 
 # Size each driver up until its tile input is within the target
 set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
@@ -55,24 +50,7 @@ foreach item [tile_inputs_over $target_ps] {
 report_stage_timing 6_resize_sized
 
 # Legalise with the unchanged cells locked, so that only the resized cells move
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+set changed [eco_legalise_changed $before]
 
 # Route the nets of the changed cells again, around every other wire
 set nets {}
@@ -97,11 +75,7 @@ detailed_route -output_drc $build/reports/6_resize_drc.rpt -verbose 1
 fill_rows
 
 # Write the finished views
-check_placement -verbose
-write_verilog $build/6_final.v
-write_def $build/6_final.def
-save_stage 6_final
-report_cell_kinds
+eco_write_finished
 source $::env(FLOW_DIR)/$::env(BLOCK)/gds.tcl
 
 # Extract the written database once more, for the report and the finished SPEF
