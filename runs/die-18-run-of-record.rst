@@ -170,7 +170,9 @@ Not run or not closed
 - The ECO's third session repeats the first session's lock-and-legalise
   steps and the second's write steps, and the second session still streams a
   GDS that the third replaces; the third session's detailed router visits
-  the whole die in each pass for 42 nets (54 minutes).
+  the whole die in each pass for 42 nets (54 minutes). The shared steps
+  became procedures and the second session's GDS was dropped later, with
+  the same results (die run 18r).
 - The global router's ``-resistance_aware`` option (trial 16c) has not been
   run through detailed routing.
 - The die has no LEF or Liberty view of its own.

@@ -73,3 +73,4 @@ die-18,rast_top,route,23.4,0,0.1,0,0,,11330,,same run at 258fdbb; identical to d
 die-18,rast_top,eco,9.6,0,8.2,0,0,1820.5,11361,,three sessions by make's eco rule: same 298 sizing steps and 49 SLVT swaps as die run 17 (54 min and 35 s); third session 21 drivers resized and 42 nets routed again (54 min); no tile input over 40 ps (worst 39.5 ps); netlist and DEF identical to die run 17b
 die-18,rast_top,signoff,19.3,0,4.8,0,0,1820.5,11361,,SIGNOFF PASS 29 checks with --record and lock judged; runs/signoff.csv unchanged; 15 steps of make signoff passed (4 h 34 min); scan 16 chains xprop 4 vt 2.18% die-final 1855 pass; make handoff 25 s 34 files; release bars SIGNOFF PASS 30 checks on the same build (100 min on 3 jobs)
 die-18,rast_top,flat,3.0,0,6.3,,,,,,flat timing with tile run 11: func setup +3.0 ps hold +6.3 ps; shift hold +6.7 ps; through the tiles' outputs +90.6 ps or more; flat drop at 1.25 x peak VDD 1.507% VSS 1.252% (241.2 mW)
+die-18r,rast_top,eco,9.6,0,8.2,0,0,1820.5,11361,,the ECO at 7a1eb82 (shared steps in flow/lib/eco_cells.tcl; no GDS in the second session) on a copy of the finish stage of die run 18: same 49 swaps and 21 resized drivers; netlist DEF and GDS identical to die run 18 (SPEF apart from its date line); sessions 60 min 24 s and 51 min

@@ -1,5 +1,4 @@
-# Steps that the ECO's sessions share: note the placed cells, legalise only those that changed,
-# and write the finished netlist, DEF and database
+# ECO steps shared by its sessions
 
 # Note every cell's master and place, fill left out, and follow the changes in the global route
 # from here on. Returns the notes for eco_legalise_changed.

@@ -78,7 +78,7 @@ minutes with the steps one after another.
 | `make cases` | writes the testbench's stimulus and expected files from the reference model |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `finish`, `views` | one flow stage, `BLOCK=rast_tile` or `BLOCK=rast_top`, into `build/BLOCK/` |
 | `make ci-tile` | the tile through placement with the flow's checks |
-| `make eco BLOCK=rast_top` | the die's ECO on its finished database, once for each finished database, always from the finish stage's copy `6_pre_eco.odb`: `flow/rast_top/eco.tcl` (repair, every net routed again), `flow/lib/eco_write.tcl` (the changes that keep every wire), then `flow/rast_top/eco_resize.tcl` (tile input drivers sized on the routed wires, only their nets routed again) |
+| `make eco BLOCK=rast_top` | the die's ECO on its finished database, once for each finished database, always from the finish stage's copy `6_pre_eco.odb`: `flow/rast_top/eco.tcl` (repair, every net routed again), `flow/lib/eco_write.tcl` (the changes that keep every wire), then `flow/rast_top/eco_resize.tcl` (tile input drivers sized on the routed wires, only their nets routed again, and the GDS), with their shared steps in `flow/lib/eco_cells.tcl` |
 | `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI: 4 h 34 min on this machine at `258fdbb` (run of record, tile run 11 and die run 18; both levels to GDS with the die's three ECO sessions in 3 h 44 min) |
 | `make check-scan-tile`, `check-scan-top` | scan shift simulation (Verilator) through every chain of the finished netlist, flop by flop |
 | `make check-xprop` | four-state reset simulation (Icarus) of the RTL and the netlists |
@@ -121,10 +121,11 @@ check at both levels. What remains are weaknesses, not misses:
   earlier trials (die runs 12 to 14), so that session still routes every signal net again.
 - The margins are thin: the worst tile input edge is 39.5 ps against 40 ps on the flow's
   extraction, and flat setup in `func` is +3.0 ps (die run 18).
-- The third session repeats the first session's lock-and-legalise steps (`flow/lib/eco.tcl`) and
-  the second's write steps (`flow/lib/eco_write.tcl`), and the second session streams a GDS that
-  the third replaces. The two procedures that find the tile inputs over the limit were moved
-  unchanged from `flow/rast_top/eco.tcl` into `flow/rast_top/tile_inputs.tcl`, which both read.
+- The flow at the head of `main` differs from `258fdbb` only in the form of the ECO's scripts. The steps that
+  the three sessions share are procedures in `flow/lib/eco_cells.tcl` (commit `7a1eb82`), and
+  the second session no longer streams a GDS that the third replaces. Run again at `7a1eb82` on
+  a copy of die run 18's finish stage, the ECO gave the same netlist, DEF and GDS (die run 18r,
+  `runs/die-18r-eco-steps.rst`); sign-off was not run again on it.
 - The global router's `-resistance_aware` option took the die's setup at global route from
   -45.7 to +8.7 ps in trial 16c; it has not been run through detailed routing.
 - The tile's views read 27 to 33 ps better than flat timing in setup on the outputs, since one
