@@ -69,8 +69,9 @@ the tile through global placement with the flow's checks and the floorplan check
 `signoff run --early` on both levels. Three steps run side by side (`CI_PARALLEL`), the die's
 function checks first since they take longest (754 s, most of it the mutants' proofs over the
 whole die); each step's log is printed whole when it ends, and the last line counts the passed
-and failed steps. `.ci/run` took 12 min 41 s on a clean clone on this machine, against 24 to 25
-minutes with the steps one after another.
+and failed steps. `.ci/run` took 12 min 41 s on a clean clone of `a20c264` and 10 min 3 s on one
+of `9e32e20` on this machine (8 passed, 0 failed each time), against 24 to 25 minutes with the
+steps one after another.
 
 | Command | What it does |
 |---|---|
