@@ -65,7 +65,7 @@ die-17,rast_top,route,23.4,0,0.1,0,0,,11330,,same run at b798378; identical to d
 die-17,rast_top,eco,11.2,0,8.3,0,0,1819.5,11361,,same 298 sizing steps and 49 SLVT swaps as die run 16b; 6 tile inputs over 40 ps (worst 43.0 ps); 61 min
 die-17,rast_top,signoff,19.8,0,4.9,0,0,1819.5,11361,,SIGNOFF OPEN 28 checks passed with lock judged; electrical open on the same 6 tile inputs; runs/signoff.csv unchanged; 15 steps of make signoff passed
 die-17,rast_top,flat,3.3,0,6.3,,,,,,flat timing and flat drop as die run 16b: func +3.3/+6.3 ps; shift hold +6.7 ps; VDD 1.507% VSS 1.252% at 1.25 x peak; make handoff 26 s
-die-17b,rast_top,eco,9.6,0,8.2,0,0,1820.5,11361,,ECO third session (flow/rast_top/eco_resize.tcl of bcf5749) by hand on a copy of die run 17's build: 21 tile input drivers sized on the routed wires; 42 nets routed again (516 violations after the first pass, 280, 279 and 11 after the next three, none after the fifth); 69 min on 12 threads; no tile input over 40 ps (worst 39.5 ps)
+die-17b,rast_top,eco,9.6,0,8.2,0,0,1820.5,11361,,ECO third session (flow/rast_top/eco_resize.tcl of bcf5749) by hand on a copy of die run 17's build: 21 tile input drivers sized on the routed wires; 42 nets routed again (516 violations after the first pass; 280; 279 and 11 after the next three; none after the fifth); 69 min on 12 threads; no tile input over 40 ps (worst 39.5 ps)
 die-17b,rast_top,flat,3.0,0,6.3,,,,,,flat timing with tile run 10: func setup +3.0 ps hold +6.3 ps; shift hold +6.7 ps; through the tiles' outputs +90.6 ps or more; flat drop at 1.25 x peak VDD 1.507% VSS 1.252% (241.2 mW)
 tile-11,rast_tile,route,22.9,0,8.0,0,0,4002.1,27192,51.2,make signoff from an empty build folder at 258fdbb to its end (01:01 to 05:35); identical to tile runs 09 and 10; 43 min from synthesis to views on 8 threads
 tile-11,rast_tile,signoff,22.9,0,8.0,0,0,4002.1,27192,51.2,SIGNOFF PASS 27 checks with lock judged; runs/signoff.csv unchanged; release bars SIGNOFF PASS 28 checks on the same build (35 min on 3 jobs); scan 4 chains; SLVT 1.03%; peak_windows 23.16 mW; tile drop 0.306% VDD 0.283% VSS
@@ -74,3 +74,4 @@ die-18,rast_top,eco,9.6,0,8.2,0,0,1820.5,11361,,three sessions by make's eco rul
 die-18,rast_top,signoff,19.3,0,4.8,0,0,1820.5,11361,,SIGNOFF PASS 29 checks with --record and lock judged; runs/signoff.csv unchanged; 15 steps of make signoff passed (4 h 34 min); scan 16 chains xprop 4 vt 2.18% die-final 1855 pass; make handoff 25 s 34 files; release bars SIGNOFF PASS 30 checks on the same build (100 min on 3 jobs)
 die-18,rast_top,flat,3.0,0,6.3,,,,,,flat timing with tile run 11: func setup +3.0 ps hold +6.3 ps; shift hold +6.7 ps; through the tiles' outputs +90.6 ps or more; flat drop at 1.25 x peak VDD 1.507% VSS 1.252% (241.2 mW)
 die-18r,rast_top,eco,9.6,0,8.2,0,0,1820.5,11361,,the ECO at 7a1eb82 (shared steps in flow/lib/eco_cells.tcl; no GDS in the second session) on a copy of the finish stage of die run 18: same 49 swaps and 21 resized drivers; netlist DEF and GDS identical to die run 18 (SPEF apart from its date line); sessions 60 min 24 s and 51 min
+tile-12,rast_tile,signoff,22.9,0,8.0,0,0,4002.1,27192,51.2,make signoff from an empty build folder at 9e32e20 on a new machine; tile steps to their end (build 49 min on 8 threads); SIGNOFF PASS 27 checks; runs/signoff.csv unchanged; scan SLVT floorplan drop and peak stream figures equal to tile run 11; die build stopped in routing

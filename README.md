@@ -127,6 +127,10 @@ check at both levels. What remains are weaknesses, not misses:
   the second session no longer streams a GDS that the third replaces. Run again at `7a1eb82` on
   a copy of die run 18's finish stage, the ECO gave the same netlist, DEF and GDS (die run 18r,
   `runs/die-18r-eco-steps.rst`); sign-off was not run again on it.
+- On a new machine, `make signoff` from an empty build folder at `9e32e20` rebuilt the tile to
+  the same signed-off figures (tile run 12, `runs/tile-12-rebuild.rst`: SIGNOFF PASS, 27 checks,
+  `runs/signoff.csv` unchanged, every tile check passing). The die's build in that run was
+  stopped in routing, so the die has not been rebuilt at the head of `main`.
 - The global router's `-resistance_aware` option took the die's setup at global route from
   -45.7 to +8.7 ps in trial 16c; it has not been run through detailed routing.
 - The tile's views read 27 to 33 ps better than flat timing in setup on the outputs, since one
