@@ -65,7 +65,7 @@ die-17,rast_top,route,23.4,0,0.1,0,0,,11330,,same run at b798378; identical to d
 die-17,rast_top,eco,11.2,0,8.3,0,0,1819.5,11361,,same 298 sizing steps and 49 SLVT swaps as die run 16b; 6 tile inputs over 40 ps (worst 43.0 ps); 61 min
 die-17,rast_top,signoff,19.8,0,4.9,0,0,1819.5,11361,,SIGNOFF OPEN 28 checks passed with lock judged; electrical open on the same 6 tile inputs; runs/signoff.csv unchanged; 15 steps of make signoff passed
 die-17,rast_top,flat,3.3,0,6.3,,,,,,flat timing and flat drop as die run 16b: func +3.3/+6.3 ps; shift hold +6.7 ps; VDD 1.507% VSS 1.252% at 1.25 x peak; make handoff 26 s
-die-17b,rast_top,eco,9.6,0,8.2,0,0,1820.5,11361,,ECO third session (flow/rast_top/eco_resize.tcl of bcf5749) by hand on a copy of die run 17's build: 21 tile input drivers sized on the routed wires; 42 nets routed again (516 violations after the first pass; 280; 279 and 11 after the next three; none after the fifth); 69 min on 12 threads; no tile input over 40 ps (worst 39.5 ps)
+die-17b,rast_top,eco,9.6,0,8.2,0,0,1820.5,11361,,ECO third session (flow/rast_top/eco_resize.tcl of bcf5749) by hand on a copy of die run 17's build: 21 tile input drivers sized on the routed wires; 42 nets routed again (516 violations after the first pass then 280 then 279 then 11; none after the fifth); 69 min on 12 threads; no tile input over 40 ps (worst 39.5 ps)
 die-17b,rast_top,flat,3.0,0,6.3,,,,,,flat timing with tile run 10: func setup +3.0 ps hold +6.3 ps; shift hold +6.7 ps; through the tiles' outputs +90.6 ps or more; flat drop at 1.25 x peak VDD 1.507% VSS 1.252% (241.2 mW)
 tile-11,rast_tile,route,22.9,0,8.0,0,0,4002.1,27192,51.2,make signoff from an empty build folder at 258fdbb to its end (01:01 to 05:35); identical to tile runs 09 and 10; 43 min from synthesis to views on 8 threads
 tile-11,rast_tile,signoff,22.9,0,8.0,0,0,4002.1,27192,51.2,SIGNOFF PASS 27 checks with lock judged; runs/signoff.csv unchanged; release bars SIGNOFF PASS 28 checks on the same build (35 min on 3 jobs); scan 4 chains; SLVT 1.03%; peak_windows 23.16 mW; tile drop 0.306% VDD 0.283% VSS
