@@ -43,6 +43,12 @@ beside the first 12 minutes): synthesis 57 s, floorplan 38 s, global
 placement 170 s, placement 62 s, clock tree 105 s, routing 2,275 s, finish
 73 s, views 46 to 55 s a corner.
 
+The routed tile, M1 to M6, as the finish stage drew it
+(``build/rast_tile/6_final.png``): the L outline with the notch at the upper
+left, the M6 straps across the rows.
+
+.. image:: tile-12.png
+
 What this run shows: on a replaced machine, ``make`` rebuilds the tile from
 committed files to the same signed-off figures. It does not show the same for
 the die, whose last full run is die run 18 at ``258fdbb`` (the ECO at
