@@ -103,6 +103,16 @@ set ::clock_tree_built 1
 read_sdc constraints/rast_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Free test_mode in shift. The shift constraints hold it at 1, which holds every clock gate's test
+# enable at 1, and OpenSTA then passes no rising edge through the gate, so that every register
+# behind a gate, the tiles' last scan flops among them, would have no clock. The gates pass the
+# clock in shift, and so they do in OpenSTA with test_mode live. FLAT_KEEP_TEST_MODE=1 keeps the
+# constant, to show that the checks below fail on it.
+if {$mode eq "shift" && !([info exists ::env(FLAT_KEEP_TEST_MODE)] && $::env(FLAT_KEEP_TEST_MODE))} {
+  unset_case_analysis [get_ports test_mode]
+  puts "flat: shift, test_mode left live so that the clock gates pass the clock"
+}
+
 # Report each corner
 set report $out/$mode.rpt
 set file [open $report w]
@@ -131,7 +141,13 @@ foreach corner $corners {
 }
 
 # Report slack by tile port group
-# A run with the views gives the same lines for comparison.
+# A group without a path in a mode fails unless a reason is listed for it here. A run with the
+# views gives the same lines for comparison.
+set no_path_reasons {
+  func,scan_en "scan_en is held at 0 in func"
+}
+set failed 0
+set file [open $report a]
 foreach tile $tiles {
   foreach group {rst_n fig_valid fig_data pix_ready scan_in scan_en fig_ready pix_valid pix_last pix_data scan_out} {
     set pins [get_pins -quiet $tile/$group*]
@@ -143,34 +159,62 @@ foreach tile $tiles {
       set path [lindex [find_timing_paths -through $pins -path_delay $side -scenes $corner -group_path_count 1] 0]
       lappend figures [expr {$path eq "" ? "none" : [format "%.1f" [get_property $path slack]]}]
     }
-    puts [format "flat: %s through %s/%s setup %s ps, hold %s ps" $mode $tile $group {*}$figures]
+    set line [format "flat: %s through %s/%s setup %s ps, hold %s ps" $mode $tile $group {*}$figures]
+    if {[dict exists $no_path_reasons $mode,$group]} {
+      if {"none" in $figures} {
+        append line ", no path: [dict get $no_path_reasons $mode,$group]"
+      } else {
+        append line ", FAIL a path where none is expected ([dict get $no_path_reasons $mode,$group])"
+        set failed 1
+      }
+    } elseif {"none" in $figures} {
+      append line ", FAIL no path"
+      set failed 1
+    }
+    puts $line
+    puts $file $line
   }
 }
+close $file
 
 # Stop here with views, which hide the tile's registers
 if {$views ne ""} {
-  exit 0
+  exit $failed
 }
 
 # Report clock arrival by level
+# Every register must have a clock in every mode.
 set arrivals {}
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set level [expr {[regexp {^(u_tile[0-9]+)/} [get_full_name $pin] -> tile] ? "tile" : "top"}]
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-
-  # Skip registers that the clock does not reach in this mode
   if {abs($late) < 1e9 && abs($early) < 1e9} {
     dict lappend arrivals $level,late $late
     dict lappend arrivals $level,early $early
+  } else {
+    dict lappend unclocked $level [get_full_name $pin]
   }
 }
 foreach level {top tile} {
   foreach side {late early} {
-    set values [dict get $arrivals $level,$side]
+    set values [expr {[dict exists $arrivals $level,$side] ? [dict get $arrivals $level,$side] : {}}]
+    if {![llength $values]} {
+      puts "flat: FAIL $mode, no $level register has a clock"
+      set failed 1
+      continue
+    }
     puts [format "flat: %s, %d %s registers, %s clock arrival %.1f to %.1f ps, mean %.1f ps" $mode [llength $values] \
       $level $side [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
       [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  if {[dict exists $unclocked $level]} {
+    set pins [dict get $unclocked $level]
+    puts "flat: FAIL $mode, [llength $pins] $level registers without a clock, first [lrange $pins 0 4]"
+    set failed 1
+  } else {
+    puts "flat: $mode, every $level register has a clock"
   }
 }
 puts "flat: wrote $report"
@@ -178,7 +222,6 @@ puts "flat: wrote $report"
 # Judge register-to-register paths
 # Port paths are left to each level's sign-off. In the flat design the reference register of the
 # port delays is chosen among the registers of both levels, which moves their budgets.
-set failed 0
 set launch [all_registers -clock_pins]
 set capture [all_registers -data_pins]
 foreach corner $corners {

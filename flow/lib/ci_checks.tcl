@@ -45,15 +45,18 @@ foreach line [report_lines $sdc_report] {
 }
 check_result "sdc $sdc" $warnings
 
-# Every endpoint is constrained. In shift, OpenSTA passes no clock through a gate whose
-# test enable is held at 1, so there only the count is printed.
+# Free test_mode, which shift holds at 1. OpenSTA passes no rising edge through a clock gate
+# whose test enable is held at 1, so every register behind a gate would be left without a clock.
+# The gates pass the clock in shift, and so they do in OpenSTA with test_mode live.
+if {[string match *_shift.sdc $sdc]} {
+  unset_case_analysis [get_ports test_mode]
+  puts "checks: test_mode left live, so that the clock gates pass the clock"
+}
+
+# Every endpoint is constrained
 estimate_parasitics -placement
 tee -variable setup_report -quiet "check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks -multiple_clock"
-if {$::env(CHECK_ENDPOINTS)} {
-  check_result "constrained endpoints" [report_lines $setup_report]
-} else {
-  puts "check constrained endpoints: not judged in this mode, [llength [report_lines $setup_report]] report lines"
-}
+check_result "constrained endpoints" [report_lines $setup_report]
 
 # Every cell is placed and legal
 tee -variable placement_report -quiet "check_placement -verbose"
