@@ -86,8 +86,8 @@ $(CI_DIR)/signoff-early-tile: $(CI_DIR)/ci-tile
 # checks, side by side where their inputs allow. Every step runs, each into its log in
 # build/signoff_steps/, and the last line counts them.
 SIGNOFF_STEPS := build-tile build-top signoff-tile signoff-top check-scan-tile check-scan-top check-xprop \
-  check-vt-tile check-vt-top check-floorplan-final check-die-final check-flat-timing check-peak-streams \
-  check-flat-ir-tile check-flat-ir
+  check-vt-tile check-vt-top check-spares-tile check-spares-top check-floorplan-final check-die-final \
+  check-flat-timing check-peak-streams check-flat-ir-tile check-flat-ir
 SIGNOFF_PARALLEL ?= 4
 STEP_DIR := build/signoff_steps
 signoff:
@@ -107,8 +107,8 @@ $(STEP_DIR)/%:
 	else echo FAILED >$@; echo "signoff: $* FAILED (log $(STEP_DIR)/$*.log)"; fi
 
 # Build the die after the tile, whose views it reads. The tile's steps run while the die is built.
-TILE_STEPS := signoff-tile check-scan-tile check-vt-tile check-floorplan-final check-peak-streams check-flat-ir-tile
-TOP_STEPS := signoff-top check-scan-top check-xprop check-vt-top check-die-final
+TILE_STEPS := signoff-tile check-scan-tile check-vt-tile check-spares-tile check-floorplan-final check-peak-streams check-flat-ir-tile
+TOP_STEPS := signoff-top check-scan-top check-xprop check-vt-top check-spares-top check-die-final
 $(STEP_DIR)/build-top: $(STEP_DIR)/build-tile
 $(addprefix $(STEP_DIR)/,$(TILE_STEPS)): $(STEP_DIR)/build-tile
 $(addprefix $(STEP_DIR)/,$(TOP_STEPS)): $(STEP_DIR)/build-top
@@ -138,6 +138,10 @@ check-scan-tile check-scan-top: check-scan-%:
 
 check-vt-tile check-vt-top: check-vt-%:
 	$(MAKE) check-vt BLOCK=rast_$*
+
+# Spare groups of the finished levels
+check-spares-tile check-spares-top: check-spares-%:
+	$(MAKE) check-spares BLOCK=rast_$* SPARES_FROM=6_final
 
 check-floorplan-final:
 	openroad -python -no_splash -exit scripts/check_floorplan.py \

@@ -9,8 +9,9 @@ a second reading of the specification. Rows R12 to R14 come from a review of
 the change to the die's reset distribution and scan inputs after RTL freeze.
 That review worked through the latency table, a one-cycle reset pulse in
 mid-traffic, an access in the first cycle after reset and the reset depth of
-every unit, cycle by cycle. The results of the covering tests and runs are
-recorded in runs/.
+every unit, cycle by cycle. Rows R15 to R19 come from a review of the plan for
+spare cells and metal-only changes of release 1.2, against the signed-off
+flow. The results of the covering tests and runs are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +193,62 @@ recorded in runs/.
      - The die's sign-off timing in ``func`` at SS, and the scan shift
        check of the die's final netlist (16 chains of 2,374 to 2,375 flops,
        die run 12).
+   * - R15
+     - The tile's scan stitching ends with a loop that deletes every buffer,
+       tie or inverter whose output drives nothing, the top's does the same
+       for buffers, and ``remove_buffers`` at global placement strips every
+       buffer it may. Every spare inverter, buffer and tie of both levels is
+       gone after global placement.
+     - high
+     - The clean-up loops skip the spares by name, and every spare but the
+       flops is held (``dont_touch``) from the floorplan on, which
+       ``remove_buffers`` and repair respect. The spares are held only after
+       they are joined to the supplies, since ``global_connect`` skips a held
+       cell.
+     - The spare check (``make check-spares``) on the placed tile in CI, and
+       on both finished levels in ``make signoff``.
+   * - R16
+     - An incremental detailed route of 16 buffers on the routed tile stopped
+       three times on untouched scan nets (DRT-1231), curable only by routing
+       every net again. At the die, routing the touched nets around the kept
+       wires diverged (95,097 to 177,249 violations). A metal-only change
+       cannot fall back on resizing or Vt swaps.
+     - high
+     - The metal-only stage routes the changed nets in a session that holds
+       every other net's wires as fixed wiring, and splices the new wires
+       back. Each change's sign-off bounds ``nets_rerouted`` by its own nets
+       and judges the tile-input edge and flat timing again.
+     - The trial changes in the tile and in the spine (``nets_rerouted`` and
+       ``frozen`` in their sign-off). Not yet run on the base with spares.
+   * - R17
+     - A full group takes about 2.0 um2, so thirty groups take 59 um2, 0.75
+       points of utilization over the L, which the frozen outline cannot hold
+       under 52% from the 51.2% of release 1.1.
+     - high
+     - Twenty groups of 1.94 um2 (38.8 um2 in all, within the 40 um2
+       budget), with XOR2x2 and XNOR2x2, which are smaller than the kit's
+       x1 cells.
+     - ``make check-floorplan-final`` on the finished tile.
+   * - R18
+     - About a third of the tile centre's clock sinks sit behind the
+       row-close clock gates, and the top's broadcast registers behind the
+       broadcast and skid gates. A spare flop joined to the nearest leaf may
+       be clocked only on a close, so a register built from it has the wrong
+       function. A held flop also stops the tree builder (ODB-0370).
+     - high
+     - Each spare flop is joined to the ``clk`` net when it is created at
+       the floorplan, before the tree is built. It is held during placement
+       repair and again once the tree is built, and let go while the scan
+       chains are stitched and the tree is built.
+     - The spare check traces each spare flop's clock pin back to ``clk``
+       through buffers only; the trials' ``frozen`` check keeps the clock
+       tree.
+   * - R19
+     - After a change in the tile, the die's design file still lists the
+       original tile RTL, so the die's testbench, gate-level runs and mutants
+       test the old tile and ``levels`` finds no run on the changed RTL.
+     - high
+     - The die's configuration for a tile change takes the tile's patched RTL
+       copy with the tile's new GDS, views and sign-off report.
+     - The die's change configuration, not yet exercised: the first
+       functional change in the tile will run it.

@@ -12,6 +12,7 @@
 #   eco        6_final.odb again   flow/BLOCK/eco.tcl on the finished database, then the views of a block that has them
 #   checks           flow checks on 3_place.odb for each SDC (logs/checks_*.log)
 #   check-floorplan  scripts/check_floorplan.py on 3_place.odb
+#   check-spares     scripts/check_spares.py on 3_place.odb, or on SPARES_FROM's database
 #   ci-tile          rast_tile through placement, then checks and check-floorplan
 #   clean-stage-NAME forget a stage's stamp (NAME as 1_synth), so that it and those after it run again
 #   ir-estimate      static drop of the placed grid at IR_POWER_MW (logs/ir_estimate.log, reports/ir_*.csv)
@@ -89,8 +90,8 @@ KIT_SETTINGS := TECH_LEF CELL_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS TIMING_CORNE
 SDC_FILES := $(FLOW_SDC) $(wildcard constraints/$(BLOCK)_func.sdc)
 SYNTH_INPUTS := $(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl
 SYNTH_SETTINGS := DESIGN_TOP RTL_FILES VT_LIST SLOW_LIBS DONT_USE_CELLS SYNTH_BLACKBOXES SYNTH_FLAT SYNTH_KEEP_REGISTERS CLOCK_PERIOD_PS
-FLOORPLAN_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl floorplan.tcl scan_swap.tcl report.tcl) \
-  $(wildcard $(addprefix $(FLOW_DIR)/$(BLOCK)/,floorplan.tcl pins.tcl pdn.tcl)) $(SDC_FILES) $(MACRO_VIEWS)
+FLOORPLAN_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl floorplan.tcl scan_swap.tcl spares.tcl report.tcl) \
+  $(wildcard $(addprefix $(FLOW_DIR)/$(BLOCK)/,floorplan.tcl pins.tcl pdn.tcl spares.tcl)) $(SDC_FILES) $(MACRO_VIEWS)
 FLOORPLAN_SETTINGS := $(KIT_SETTINGS) SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOORPLAN_SETTINGS_BLOCK $(FLOORPLAN_SETTINGS_BLOCK)
 GPLACE_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl gplace.tcl scan_stitch.tcl report.tcl) \
   $(wildcard $(addprefix $(FLOW_DIR)/$(BLOCK)/,registers.tcl scan_stitch.tcl)) $(SDC_FILES) $(MACRO_VIEWS)
@@ -107,7 +108,7 @@ FINISH_SETTINGS := $(KIT_SETTINGS) VT_LIST
 VIEWS_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl views.tcl) $(wildcard $(FLOW_DIR)/$(BLOCK)/abstract.tcl) $(SDC_FILES)
 VIEWS_SETTINGS := $(KIT_SETTINGS) VIEWS_FROM VIEW_INPUT_SLEW_PS
 
-.PHONY: synth floorplan gplace place cts route finish views eco checks check-floorplan ci-tile ir-estimate run-tcl FORCE
+.PHONY: synth floorplan gplace place cts route finish views eco checks check-floorplan check-spares ci-tile ir-estimate run-tcl FORCE
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 gplace: $(BUILD_DIR)/3_1_gplace.odb
@@ -195,13 +196,11 @@ $(BUILD_DIR)/views/$(BLOCK).lef: $(BUILD_DIR)/views.stamp $(BUILD_DIR)/$(VIEWS_F
 clean-stage-%:
 	rm -f $(BUILD_DIR)/$*.stamp
 
-# Flow checks on the placed block, once for each of its SDC files. Shift leaves registers behind
-# clock gates untimed in OpenSTA, so its endpoints are not judged here.
+# Flow checks on the placed block, once for each of its SDC files
 checks: $(BUILD_DIR)/3_place.odb
 	@for sdc in $(wildcard constraints/$(BLOCK)_*.sdc); do \
-	  name=$$(basename $$sdc .sdc); endpoints=1; \
-	  case $$sdc in *_shift.sdc) endpoints=0;; esac; \
-	  CHECK_DB=$(BUILD_DIR)/3_place.odb CHECK_SDC=$$sdc CHECK_ENDPOINTS=$$endpoints \
+	  name=$$(basename $$sdc .sdc); \
+	  CHECK_DB=$(BUILD_DIR)/3_place.odb CHECK_SDC=$$sdc \
 	    $(OPENROAD) $(FLOW_DIR)/lib/ci_checks.tcl >$(BUILD_DIR)/logs/checks_$$name.log 2>&1; status=$$?; \
 	  grep -E '^(check|checks)' $(BUILD_DIR)/logs/checks_$$name.log; \
 	  [ $$status -eq 0 ] || { tail -5 $(BUILD_DIR)/logs/checks_$$name.log; exit 1; }; \
@@ -212,11 +211,17 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --config $(FLOW_DIR)/$(BLOCK)/config.mk --limits signoff/$(BLOCK).limits.toml $(BUILD_DIR)/3_place.odb
 
-# CI: the tile through placement, its flow checks and its floorplan targets
+# Spare groups of the placed block, or of another stage's database (SPARES_FROM=6_final)
+SPARES_FROM ?= 3_place
+check-spares: $(BUILD_DIR)/$(SPARES_FROM).odb
+	openroad -python -no_splash -exit scripts/check_spares.py --groups $(SPARE_GROUPS) $(BUILD_DIR)/$(SPARES_FROM).odb
+
+# CI: the tile through placement, its flow checks, its floorplan targets and its spares
 ci-tile:
 	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory BLOCK=rast_tile place
 	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory BLOCK=rast_tile checks
 	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory BLOCK=rast_tile check-floorplan
+	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory BLOCK=rast_tile check-spares
 
 # Static drop of the placed grid at a planned power, from the block's own script
 ir-estimate: $(BUILD_DIR)/3_place.odb

@@ -27,6 +27,16 @@ report_row_utilization 2_floorplan
 source $::env(FLOW_DIR)/$::env(BLOCK)/pdn.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/pins.tcl
 
+# Spare groups at the block's sites, fixed before placement. They are held only once joined to
+# the supplies, since global_connect skips a held cell.
+source $::env(FLOW_DIR)/lib/spares.tcl
+set spares $::env(FLOW_DIR)/$::env(BLOCK)/spares.tcl
+if {[file exists $spares]} {
+  source $spares
+  global_connect
+  spare_hold gates 1
+}
+
 # Check the grid reaches every rail
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

@@ -129,3 +129,34 @@ proc report_vt_mix {} {
     puts [format "vt: %-4s %7d  %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
   }
 }
+
+# Spare instances, flops or the rest
+proc spare_insts {{kind all}} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_g* [$inst getName]]} {
+      continue
+    }
+    set flop [string match SDFH* [[$inst getMaster] getName]]
+    if {$kind eq "all" || ($kind eq "flops" && $flop) || ($kind eq "gates" && !$flop)} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Keep repair, sizing, buffering and buffer removal off the spares. The flops are let go while
+# the scan chains are stitched and the clock tree is built, since a held flop's pins cannot be
+# connected (ODB-0370).
+proc spare_hold {kind held} {
+  foreach inst [spare_insts $kind] {
+    $inst setDoNotTouch $held
+  }
+  if {$kind eq "gates"} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[string match spare_g* [$net getName]]} {
+        $net setDoNotTouch $held
+      }
+    }
+  }
+}

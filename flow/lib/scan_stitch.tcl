@@ -109,13 +109,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan stitch: chain $chain of $length flops in [dict size $domains] clock domains"
 }
 
-# Remove the constant drivers that fed the scan outputs
+# Remove the constant drivers that fed the scan outputs, but not the spares
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^(BUF|TIE|INV)} [$master getName]]} {
+    if {![regexp {^(BUF|TIE|INV)} [$master getName]] || [string match spare_g* [$inst getName]]} {
       continue
     }
     set loads 0

@@ -24,6 +24,9 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
 FLOORPLAN_SETTINGS_BLOCK =
 
+# Spare groups (sites in spares.tcl)
+SPARE_GROUPS = 20
+
 # Placement: the worst setup slack with ideal clocks may be no worse than the target
 # Repair keeps the tool's slew and capacitance limits without margin.
 PLACE_DENSITY = 0.60

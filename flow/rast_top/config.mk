@@ -28,6 +28,9 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 FLOORPLAN_SETTINGS_BLOCK =
 
+# Spare groups (sites in spares.tcl)
+SPARE_GROUPS = 12
+
 # Placement: the worst setup slack with ideal clocks may be no worse than the target
 PLACE_DENSITY = 0.60
 SETUP_SLACK_TARGET_PS = -45

@@ -243,12 +243,12 @@ foreach head $heads {
   puts "scan stitch: chain $chain of $lead_length lead, $length strip and 1 input flops, [[$exit getInst] getName], and $tail_length tail flops"
 }
 
-# Remove buffers and nets left with no load
+# Remove buffers and nets left with no load, but not the spares
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
