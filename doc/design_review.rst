@@ -201,10 +201,13 @@ flow. The results of the covering tests and runs are recorded in runs/.
        gone after global placement.
      - high
      - The clean-up loops skip the spares by name, and every spare but the
-       flops is held (``dont_touch``) from the floorplan on, which
-       ``remove_buffers`` and repair respect. The spares are held only after
-       they are joined to the supplies, since ``global_connect`` skips a held
-       cell.
+       flops is held (``dont_touch``) from the floorplan on with its tie
+       nets, which ``remove_buffers`` and repair respect. The spares are held
+       only after they are joined to the supplies, since ``global_connect``
+       skips a held cell. The flops stay free, so that hold repair can buffer
+       the scan links into them (a held flop stopped it with RSZ-3009). Like
+       every scan flop they cannot be resized or swapped, because the flow's
+       dont-use list holds every ``SDF*`` cell.
      - The spare check (``make check-spares``) on the placed tile in CI, and
        on both finished levels in ``make signoff``.
    * - R16
@@ -237,9 +240,8 @@ flow. The results of the covering tests and runs are recorded in runs/.
        function. A held flop also stops the tree builder (ODB-0370).
      - high
      - Each spare flop is joined to the ``clk`` net when it is created at
-       the floorplan, before the tree is built. It is held during placement
-       repair and again once the tree is built, and let go while the scan
-       chains are stitched and the tree is built.
+       the floorplan, before the tree is built, and is never held, so the
+       tree builder takes it like any other sink of ``clk``.
      - The spare check traces each spare flop's clock pin back to ``clk``
        through buffers only; the trials' ``frozen`` check keeps the clock
        tree.

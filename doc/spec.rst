@@ -922,6 +922,106 @@ the tile ports and the top's power straps. The spine carries the broadcast
 bus (about 140 bits) and the gather bus (eight links of 18 bits) east on M4
 and M6.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a
+later logic fix can be made by reconnecting spares with new wires and vias
+only. A group is a cluster of LVT cells, created at the floorplan at a
+planned site and fixed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per group
+     - Area each (um2)
+   * - tie high, tie low
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 0.044
+   * - inverter
+     - ``INVx1``
+     - 2
+     - 0.044
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - 0.073
+   * - 2-input NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 0.087
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.146
+   * - XOR2, XNOR2
+     - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - 0.160
+   * - scan flop
+     - ``SDFHx1``
+     - 2
+     - 0.365
+
+A full group holds 15 cells and 1.94 um2. The XOR2 and XNOR2 are the x2
+cells, which are smaller than the kit's x1 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um2)
+     - Spare flops
+   * - tile
+     - 20
+     - 300
+     - 38.8
+     - 40
+   * - top
+     - 12
+     - 180
+     - 23.3
+     - 24
+
+The tile's budget is 40 um2, 0.5 points of utilization over the L. Its
+groups stand at these sites (south-west corner in the tile's R0 frame, in
+um), each reaching about 4 um east over two rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Sites
+   * - window and mask centre, east of the notch
+     - 12
+     - x = 58, 73, 88 at y = 14, 32, 50, 68
+   * - lower arm, under the notch
+     - 4
+     - x = 12, 32 at y = 10, 28
+   * - east arm
+     - 4
+     - x = 108 at y = 12, 32, 52, 72
+
+The centre gets one group to about 260 um2 and the arms one to 400 or
+500 um2. No group lies in the notch. In the top, one group stands in the
+spine beside each tile's reset register, two rows further into the spine and
+2 um east of the tile's ``rst_n`` pin, and two stand at each end of the
+spine, beside the die's input registers in the west and its output registers
+in the east. The top's groups take about 1.5% of its instances.
+
+Every spare input is tied to its group's tie cells, the inputs of the NAND2
+and AOI22 to the high tie and all others to the low tie, so that every spare
+output rests at a constant. Every output is left open. The spare flops hold
+``D`` low, run on ``clk`` ahead of any clock gate, and sit in the scan
+chains, whose balance rules are unchanged. The flow keeps the spares from
+repair, resizing, buffering, Vt swaps and buffer removal.
+
 
 Power
 =====

@@ -4,10 +4,8 @@ source $::env(FLOW_DIR)/lib/report.tcl
 open_design $build/3_place.odb
 estimate_parasitics -placement
 
-# Build the tree by the block's settings, with the spare flops let go for it
-spare_hold flops 0
+# Build the tree by the block's settings
 source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
-spare_hold flops 1
 set_propagated_clock [all_clocks]
 
 # Read the constraints again, so that port budgets count from the built tree's mean arrival

@@ -34,7 +34,7 @@ set spares $::env(FLOW_DIR)/$::env(BLOCK)/spares.tcl
 if {[file exists $spares]} {
   source $spares
   global_connect
-  spare_hold gates 1
+  spare_hold 1
 }
 
 # Check the grid reaches every rail

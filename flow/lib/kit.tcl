@@ -130,33 +130,18 @@ proc report_vt_mix {} {
   }
 }
 
-# Spare instances, flops or the rest
-proc spare_insts {{kind all}} {
-  set insts {}
+# Keep repair, sizing, buffering and buffer removal off the spare gates and ties and their nets.
+# The spare flops are left free, so that hold repair can buffer the scan links into them. Like
+# every scan flop they cannot be resized or swapped, since DONT_USE_CELLS holds SDF*.
+proc spare_hold {held} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_g* [$inst getName]]} {
-      continue
-    }
-    set flop [string match SDFH* [[$inst getMaster] getName]]
-    if {$kind eq "all" || ($kind eq "flops" && $flop) || ($kind eq "gates" && !$flop)} {
-      lappend insts $inst
+    if {[string match spare_g* [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch $held
     }
   }
-  return $insts
-}
-
-# Keep repair, sizing, buffering and buffer removal off the spares. The flops are let go while
-# the scan chains are stitched and the clock tree is built, since a held flop's pins cannot be
-# connected (ODB-0370).
-proc spare_hold {kind held} {
-  foreach inst [spare_insts $kind] {
-    $inst setDoNotTouch $held
-  }
-  if {$kind eq "gates"} {
-    foreach net [[ord::get_db_block] getNets] {
-      if {[string match spare_g* [$net getName]]} {
-        $net setDoNotTouch $held
-      }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_g* [$net getName]]} {
+      $net setDoNotTouch $held
     }
   }
 }

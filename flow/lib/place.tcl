@@ -2,7 +2,6 @@
 source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 open_design $build/3_1_gplace.odb
-spare_hold flops 1
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
