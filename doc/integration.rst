@@ -471,6 +471,30 @@ fill and decaps, SLVT is 1.03% of the tile and 1.85% of the die's own
 instances. The specification's limit is 35% of the instances of each level.
 
 
+Spare cells
+===========
+
+Both levels hold groups of spare LVT cells in their base layers, fixed at
+planned sites, for a later fix by metal only: 20 groups in the tile and 12 in
+the top. A group holds two inverters, a buffer, two NAND2, two NOR2, an
+AOI22, an OAI22, an XOR2, an XNOR2, two scan flops, a tie-high and a
+tie-low cell. The specification (section Spare cells) lists the kinds,
+areas and sites. In the tile, twelve groups stand over the window and mask
+centre east of the notch and four in each arm. In the top, one stands in the
+spine beside each tile's reset register and two at each end of the spine,
+beside the input and output registers.
+
+Each group's instances are named ``spare_gNN_KIND`` (for example
+``spare_g07_inv1`` or ``spare_g03_flop0``), and its tie nets
+``spare_gNN_high`` and ``spare_gNN_low``. The gate inputs are tied to these
+nets and the gate outputs are open. The spare flops hold ``D`` low, are
+clocked by ``clk`` ahead of every clock gate, and sit in the scan chains, so
+a chain's length counts them. The gates, the ties and the tie nets are
+marked ``dont_touch`` in the databases. A fix releases the cells and nets
+that it uses, moves their inputs from the tie nets to the nets of the fix,
+connects their outputs, and routes only the changed nets.
+
+
 Known limits
 ============
 

@@ -144,7 +144,8 @@ foreach corner $corners {
 # A group without a path in a mode fails unless a reason is listed for it here. A run with the
 # views gives the same lines for comparison.
 set no_path_reasons {
-  func,scan_en "scan_en is held at 0 in func"
+  func,*/scan_en "scan_en is held at 0 in func"
+  *,u_tile[1-7]/pix_last "the die takes pix_last from the lane of u_tile0 only, so synthesis leaves the other tiles' pix_last unread"
 }
 set failed 0
 set file [open $report a]
@@ -160,11 +161,17 @@ foreach tile $tiles {
       lappend figures [expr {$path eq "" ? "none" : [format "%.1f" [get_property $path slack]]}]
     }
     set line [format "flat: %s through %s/%s setup %s ps, hold %s ps" $mode $tile $group {*}$figures]
-    if {[dict exists $no_path_reasons $mode,$group]} {
+    set reason ""
+    dict for {pattern text} $no_path_reasons {
+      if {[string match $pattern $mode,$tile/$group]} {
+        set reason $text
+      }
+    }
+    if {$reason ne ""} {
       if {"none" in $figures} {
-        append line ", no path: [dict get $no_path_reasons $mode,$group]"
+        append line ", no path: $reason"
       } else {
-        append line ", FAIL a path where none is expected ([dict get $no_path_reasons $mode,$group])"
+        append line ", FAIL a path where none is expected ($reason)"
         set failed 1
       }
     } elseif {"none" in $figures} {

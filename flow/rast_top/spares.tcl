@@ -5,11 +5,11 @@
 # die's input and output registers. Sites are the groups' south-west corners.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set row_height 0.27
 set clock_net [[$block findBTerm clk] getNet]
 set die_middle [expr {[[odb::dbIntProperty_find $block die_spine_center] getValue] / double($dbu)}]
 
-# Beside each tile's reset register, two rows further into the spine
+# Beside each tile's reset register, in the second and third rows from the tile's edge. The
+# reset register takes the first row, which begins past the halo of the rows cut at the tiles.
 set sites {}
 set tiles {}
 foreach inst [$block getInsts] {
@@ -21,13 +21,22 @@ foreach entry [lsort -dictionary -index 0 $tiles] {
   set tile [lindex $entry 1]
   lassign [[$tile findITerm rst_n] getAvgXY] found x y
   set box [$tile getBBox]
-  set x [expr {$x / double($dbu) + 2.0}]
-  if {[$box yMax] / double($dbu) < $die_middle} {
-    set y [expr {[$box yMax] / double($dbu) + 2 * $row_height}]
-  } else {
-    set y [expr {[$box yMin] / double($dbu) - 4 * $row_height}]
+  set south [expr {[$box yMax] / double($dbu) < $die_middle}]
+  set levels {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] > $x || [$row_box xMax] < $x} {
+      continue
+    }
+    if {$south && [$row_box yMin] >= [$box yMax]} {
+      lappend levels [$row_box yMin]
+    } elseif {!$south && [$row_box yMax] <= [$box yMin]} {
+      lappend levels [$row_box yMin]
+    }
   }
-  lappend sites $x $y
+  set levels [lsort -unique -integer -increasing $levels]
+  set level [expr {$south ? [lindex $levels 1] : [lindex $levels end-2]}]
+  lappend sites [expr {$x / double($dbu) + 2.0}] [expr {$level / double($dbu)}]
 }
 
 # Beside the input registers at the west end and the output registers at the east end
