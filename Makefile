@@ -186,3 +186,52 @@ handoff:
 	$(PYTHON) scripts/handoff_vt.py --netlist rast_tile=build/rast_tile/6_final.v \
 	  --netlist rast_top=$(HANDOFF_TOP)/6_final.v --out $(HANDOFF)/figures/vt_mix.rst
 	$(PYTHON) scripts/handoff_manifest.py --top $(HANDOFF_TOP) --out $(HANDOFF)
+
+# Metal-only change: make metal-eco ECO=NAME applies eco/NAME/change.tcl to the signed-off database
+# of the level that eco/NAME/eco.mk names, routes only the changed nets, and writes the finished
+# views into build/eco/NAME/. RTL patches in eco/NAME/ go to a copy of rtl/ there, with design files
+# that name the copy. After a tile change, make metal-eco-die ECO=NAME streams the die's GDS again
+# with the changed tile.
+ifdef ECO
+-include eco/$(ECO)/eco.mk
+endif
+ECO_DIR = build/eco/$(ECO)
+ECO_OPENROAD = openroad -no_init -no_splash -exit -threads 4
+.PHONY: metal-eco metal-eco-level metal-eco-die metal-eco-die-gds
+metal-eco:
+	@test -f eco/$(ECO)/eco.mk || { echo "metal-eco: eco/$(ECO)/eco.mk is missing"; exit 1; }
+	$(MAKE) --no-print-directory metal-eco-level BLOCK=$(ECO_LEVEL) ECO=$(ECO)
+
+metal-eco-level:
+	@start=$$(date +%s); rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports; \
+	if ls eco/$(ECO)/*.patch >/dev/null 2>&1; then \
+	  cp -r rtl $(ECO_DIR)/rtl && for patch in eco/$(ECO)/*.patch; do patch -d $(ECO_DIR) -p1 <$$patch || exit 1; done; \
+	  for level in $(LEVELS); do sed 's|"rtl/|"$(ECO_DIR)/rtl/|' designs/$$level.json >$(ECO_DIR)/$$level.json; done; \
+	fi; \
+	ECO_BASE=build/$(BLOCK) ECO_CHANGE=eco/$(ECO)/change.tcl BUILD_DIR=$(ECO_DIR) THREADS=4 \
+	  $(ECO_OPENROAD) $(FLOW_DIR)/lib/metal_eco.tcl >$(ECO_DIR)/logs/metal_eco.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/metal_eco.log; exit 1; }; \
+	grep -E '^(metal_eco|metal_eco_route|timing):' $(ECO_DIR)/logs/metal_eco.log; \
+	if [ -f $(FLOW_DIR)/$(BLOCK)/abstract.tcl ]; then \
+	  mkdir -p $(ECO_DIR)/views; \
+	  BUILD_DIR=$(ECO_DIR) THREADS=4 $(ECO_OPENROAD) $(FLOW_DIR)/$(BLOCK)/abstract.tcl >$(ECO_DIR)/logs/views_abstract.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/logs/views_abstract.log; exit 1; }; \
+	  for corner in $(CORNERS); do \
+	    BUILD_DIR=$(ECO_DIR) THREADS=4 VIEW_CORNER=$$corner $(ECO_OPENROAD) $(FLOW_DIR)/lib/views.tcl \
+	      >$(ECO_DIR)/logs/views_$$corner.log 2>&1 || { tail -20 $(ECO_DIR)/logs/views_$$corner.log; exit 1; }; \
+	  done; \
+	  echo "metal-eco: views in $(ECO_DIR)/views"; \
+	fi; \
+	echo "metal-eco: $(ECO) on $(BLOCK) took $$(( $$(date +%s) - start )) s"
+
+metal-eco-die:
+	$(MAKE) --no-print-directory BLOCK=rast_top ECO=$(ECO) metal-eco-die-gds
+
+metal-eco-die-gds:
+	mkdir -p $(ECO_DIR)/rast_top
+	klayout -zz -r $(FLOW_DIR)/rast_top/gds.py -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd in_def=build/rast_top/6_final.def -rd top=rast_top \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(ECO_DIR)/views/rast_tile.lef" \
+	  -rd gds="$(foreach vt,$(VT_LIST),$(KIT_DIR)/gds/asap7sc7p5t_28_$(lef_tag.$(vt))_220121a.gds) $(ECO_DIR)/6_final.gds" \
+	  -rd out=$(ECO_DIR)/rast_top/6_final.gds >$(ECO_DIR)/logs/die_gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/die_gds.log; exit 1; }
+	@echo "metal-eco: the die's GDS with the changed tile in $(ECO_DIR)/rast_top/6_final.gds"

@@ -1,0 +1,2 @@
+# Trial change: level
+ECO_LEVEL = rast_top

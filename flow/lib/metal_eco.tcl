@@ -1,0 +1,331 @@
+# Metal-only change
+
+# Apply a change of netlist edits to the level's signed-off database, route only the changed nets
+# with every other wire held as it is (in metal_eco_route.tcl), and write the finished netlist,
+# DEF, database, parasitics and GDS into the change's own build folder.
+source $::env(FLOW_DIR)/lib/kit.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+set started [clock seconds]
+set base $::env(ECO_BASE)
+set change $::env(ECO_CHANGE)
+puts "metal_eco: $change on $base/6_final.odb, into $build"
+
+# Open the signed-off database with its parasitics
+open_design $base/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(TIMING_CORNERS) {
+  read_spef -corner $corner $base/6_final.spef
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Each cell's master, place and status
+proc cell_notes {} {
+  set notes {}
+  foreach inst [$::block getInsts] {
+    dict set notes [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $notes
+}
+
+# Each net's pins, sorted
+proc net_notes {} {
+  set notes {}
+  foreach net [$::block getNets] {
+    set pins [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set notes [$net getName] [lsort $pins]
+  }
+  return $notes
+}
+
+# Worst setup slack at the slow corner and hold slack at the fast corner through a pin, in ps
+proc pin_slacks {pin} {
+  set slacks {}
+  foreach {delay scene} {max slow min fast} {
+    set paths [find_timing_paths -through [get_pins $pin] -path_delay $delay -scenes $scene -group_path_count 1]
+    if {[llength $paths] == 0} {
+      lappend slacks {}
+    } else {
+      lappend slacks [format %.1f [get_property [lindex $paths 0] slack]]
+    }
+  }
+  return $slacks
+}
+
+# Sink for a trial: the data pin of a flop, not a spare, nearest to a spare cell with at least the
+# margin of setup slack at the slow corner, in ps. Change files may call it.
+proc trial_sink {spare margin_ps} {
+  lassign [[$::block findInst $spare] getLocation] spare_x spare_y
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    set data [$inst findITerm D]
+    if {[[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]]
+        && $data ne "NULL" && [$data getNet] ne "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend candidates [list [expr {abs($x - $spare_x) + abs($y - $spare_y)}] [$inst getName]/D]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set pin [lindex $candidate 1]
+    set setup [lindex [pin_slacks $pin] 0]
+    if {$setup ne {} && $setup >= $margin_ps} {
+      return $pin
+    }
+  }
+  error "metal_eco: no flop data pin with $margin_ps ps of setup slack"
+}
+
+# Make a net of exactly this name for a change. The tool's make_net appends a number to the name.
+proc create_net {name} {
+  odb::dbNet_create $::block $name
+  return $name
+}
+
+# Note the pins that the change names, in a first pass that edits nothing
+set named_pins {}
+foreach command {connect_pin disconnect_pin create_net} {
+  rename $command tool_$command
+}
+proc connect_pin {net pin} {
+  lappend ::named_pins [get_full_name [get_pins $pin]]
+}
+proc disconnect_pin {net pin} {
+  lappend ::named_pins [get_full_name [get_pins $pin]]
+}
+proc create_net {name} {
+  return $name
+}
+source $change
+foreach command {connect_pin disconnect_pin create_net} {
+  rename $command {}
+  rename tool_$command $command
+}
+set touched [lsort -unique [lmap pin $named_pins {
+  if {[string match spare_* $pin]} continue
+  set pin
+}]]
+
+# Note the slack through the touched pins, the cells and the nets
+set slacks_before {}
+foreach pin $touched {
+  dict set slacks_before $pin [pin_slacks $pin]
+}
+set setup_before [setup_wns]
+set hold_before [hold_wns]
+set cells_before [cell_notes]
+set nets_before [net_notes]
+
+# Apply the change
+source $change
+
+# Allow reconnections only. A changed cell fails the stage.
+set cells_after [cell_notes]
+set moved {}
+dict for {name note} $cells_before {
+  if {![dict exists $cells_after $name] || [dict get $cells_after $name] ne $note} {
+    lappend moved $name
+  }
+}
+dict for {name note} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0} {
+  error "metal_eco: the change adds, removes, moves or resizes cells: [lrange $moved 0 9]"
+}
+
+# Find the changed nets: new ones and those whose pins differ
+set nets_after [net_notes]
+set changed {}
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+dict for {name pins} $nets_before {
+  if {![dict exists $nets_after $name]} {
+    puts "metal_eco: net $name removed"
+  }
+}
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net isSpecial]} {
+    error "metal_eco: the change reconnects the special net $name"
+  }
+  puts "metal_eco: changed net $name: [dict get $nets_after $name]"
+}
+puts "metal_eco: [llength $changed] changed nets"
+
+# Unroute the changed nets and write the patched DEF
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set file [open $build/6_changed_nets.txt w]
+puts $file [join $changed "\n"]
+close $file
+write_def $build/6_patched.def
+
+# Route the changed nets in a session of their own
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/lib/metal_eco_route.tcl \
+  >@ stdout 2>@ stderr
+
+# Splice the new wires into the patched database
+set file [open $build/6_routed_wires.txt]
+set encoder [odb::new_dbWireEncoder]
+set spliced 0
+foreach line [split [string trim [read $file]] "\n"] {
+  set arguments [lrange $line 1 end]
+  switch -- [lindex $line 0] {
+    net {
+      set net [$block findNet [lindex $arguments 0]]
+      $encoder begin [odb::dbWire_create $net]
+      incr spliced
+    }
+    path {
+      $encoder newPath [$tech findLayer [lindex $arguments 0]] [lindex $arguments 1]
+    }
+    point {
+      $encoder addPoint {*}$arguments
+    }
+    tech_via {
+      $encoder addTechVia [$tech findVia [lindex $arguments 0]]
+    }
+    via {
+      set via [$block findVia [lindex $arguments 0]]
+      if {$via eq "NULL"} {
+        error "metal_eco: the router made a via, [lindex $arguments 0], that the database lacks"
+      }
+      $encoder addVia $via
+    }
+    rect {
+      $encoder addRect {*}$arguments
+    }
+    end {
+      $encoder end
+    }
+  }
+}
+close $file
+puts "metal_eco: $spliced routed nets spliced"
+
+# Write the finished netlist, DEF and database before the extraction, which drops the router's
+# patches. Fill stays as it is, since no cell moved.
+check_placement -verbose
+write_verilog $build/6_final.v
+write_def $build/6_final.def
+save_stage 6_final
+
+# Compare every other net, and the cells, pins and supplies, with the signed-off DEF
+proc def_entries {path} {
+  set file [open $path]
+  set entries {}
+  set section ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(COMPONENTS|PINS|SPECIALNETS|NETS) } $line -> section]} {
+      continue
+    }
+    if {[string match "END *" $line]} {
+      set section ""
+    } elseif {$section ne "" && [regexp {^\s*- (\S+)} $line -> name]} {
+      set key [list $section [string map {\\ ""} $name]]
+      dict set entries $key $line
+    } elseif {$section ne ""} {
+      dict append entries $key "\n$line"
+    }
+  }
+  close $file
+  return $entries
+}
+set before [def_entries $base/6_final.def]
+set after [def_entries $build/6_final.def]
+set expected [lmap name $changed {list NETS [string map {\\ ""} $name]}]
+set differing {}
+set same [dict create COMPONENTS 0 PINS 0 SPECIALNETS 0 NETS 0]
+foreach key [dict keys [dict merge $before $after]] {
+  if {$key in $expected} {
+    continue
+  }
+  if {[dict exists $before $key] && [dict exists $after $key] && [dict get $before $key] eq [dict get $after $key]} {
+    dict incr same [lindex $key 0]
+  } else {
+    lappend differing $key
+  }
+}
+if {[llength $differing] > 0} {
+  error "metal_eco: [llength $differing] DEF entries differ from the signed-off DEF: [lrange $differing 0 9]"
+}
+puts [format "metal_eco: as in %s: %d other nets, %d cells, %d pins, %d supply nets" $base/6_final.def \
+  [dict get $same NETS] [dict get $same COMPONENTS] [dict get $same PINS] [dict get $same SPECIALNETS]]
+
+# Check antennas on the changed nets, which no diode may mend here
+set antenna_nets 0
+foreach name $changed {
+  if {[[$block findNet $name] getWire] ne "NULL"} {
+    incr antenna_nets [check_antennas -net $name]
+  }
+}
+
+# Extract and report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $::env(TIMING_CORNERS) {
+  read_spef -corner $corner $build/6_final.spef
+}
+report_stage_timing 6_final
+puts [format "metal_eco: design setup WNS %.1f ps before, %.1f ps after; hold WNS %.1f ps before, %.1f ps after" \
+  $setup_before [setup_wns] $hold_before [hold_wns]]
+foreach pin $touched {
+  lassign [dict get $slacks_before $pin] setup_old hold_old
+  lassign [pin_slacks $pin] setup_new hold_new
+  puts [format "metal_eco: through %s setup %s -> %s ps, hold %s -> %s ps" $pin $setup_old $setup_new $hold_old $hold_new]
+}
+if {$antenna_nets > 0} {
+  error "metal_eco: $antenna_nets changed nets break the antenna rule"
+}
+
+# Stream the GDS as the level does
+source $::env(FLOW_DIR)/$::env(BLOCK)/gds.tcl
+
+# Compare it with the signed-off GDS. Only metal and via layers up to the top routing layer may
+# differ, and a GDS that lost its vias would differ on every via layer.
+set file [open $::env(KIT_DIR)/KLayout/asap7.lyt]
+set layer_names {}
+foreach {-> name number} [regexp -all -inline {'([\w.]+) : (\d+/\d+)'} [read $file]] {
+  dict set layer_names $number $name
+}
+close $file
+set top_level [string range $::env(MAX_ROUTING_LAYER) 1 end]
+set routing_layers {}
+for {set level 1} {$level <= $top_level} {incr level} {
+  lappend routing_layers M$level
+  if {$level < $top_level} {
+    lappend routing_layers V$level
+  }
+}
+catch {exec strmxor -u -n $::env(THREADS) $base/6_final.gds $build/6_final.gds} xor
+set differences {}
+set foreign {}
+foreach {-> number count} [regexp -all -inline -line {^\s+(\d+/\d+)\s+\S+\s+(\d+)\s+/} $xor] {
+  set name [expr {[dict exists $layer_names $number] ? [dict get $layer_names $number] : $number}]
+  lappend differences "$name $count"
+  if {$name ni $routing_layers} {
+    lappend foreign $name
+  }
+}
+puts "metal_eco: the GDS differs from the signed-off one in shapes on [join $differences {, }]"
+if {[llength $foreign] > 0} {
+  error "metal_eco: the GDS differs from the signed-off one on $foreign"
+}
+
+puts "metal_eco: [llength $changed] nets changed in [expr {[clock seconds] - $started}] s"
