@@ -190,8 +190,8 @@ handoff:
 # Metal-only change: make metal-eco ECO=NAME applies eco/NAME/change.tcl to the signed-off database
 # of the level that eco/NAME/eco.mk names, routes only the changed nets, and writes the finished
 # views into build/eco/NAME/. RTL patches in eco/NAME/ go to a copy of rtl/ there, with design files
-# that name the copy. After a tile change, make metal-eco-die ECO=NAME streams the die's GDS again
-# with the changed tile.
+# that name the copy and its synthesis for the equivalence check. After a tile change,
+# make metal-eco-die ECO=NAME streams the die's GDS again with the changed tile.
 ifdef ECO
 -include eco/$(ECO)/eco.mk
 endif
@@ -207,6 +207,9 @@ metal-eco-level:
 	if ls eco/$(ECO)/*.patch >/dev/null 2>&1; then \
 	  cp -r rtl $(ECO_DIR)/rtl && for patch in eco/$(ECO)/*.patch; do patch -d $(ECO_DIR) -p1 <$$patch || exit 1; done; \
 	  for level in $(LEVELS); do sed 's|"rtl/|"$(ECO_DIR)/rtl/|' designs/$$level.json >$(ECO_DIR)/$$level.json; done; \
+	  BUILD_DIR=$(ECO_DIR) RTL_FILES="$(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))" \
+	    $(YOSYS) -c $(FLOW_DIR)/lib/synth.tcl >$(ECO_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/1_synth.log; exit 1; }; \
+	  echo "metal-eco: patched RTL in $(ECO_DIR)/rtl, synthesised to $(ECO_DIR)/1_synth.v"; \
 	fi; \
 	ECO_BASE=build/$(BLOCK) ECO_CHANGE=eco/$(ECO)/change.tcl BUILD_DIR=$(ECO_DIR) THREADS=4 \
 	  $(ECO_OPENROAD) $(FLOW_DIR)/lib/metal_eco.tcl >$(ECO_DIR)/logs/metal_eco.log 2>&1 \

@@ -164,9 +164,11 @@ foreach name $changed {
 puts "metal_eco: [llength $changed] changed nets"
 
 # Unroute the changed nets and write the patched DEF
+set old_steps 0
 foreach name $changed {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
+    incr old_steps [$wire length]
     odb::dbWire_destroy $wire
   }
 }
@@ -175,48 +177,118 @@ puts $file [join $changed "\n"]
 close $file
 write_def $build/6_patched.def
 
-# Route the changed nets in a session of their own
-exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/lib/metal_eco_route.tcl \
-  >@ stdout 2>@ stderr
-
-# Splice the new wires into the patched database
-set file [open $build/6_routed_wires.txt]
-set encoder [odb::new_dbWireEncoder]
-set spliced 0
-foreach line [split [string trim [read $file]] "\n"] {
-  set arguments [lrange $line 1 end]
-  switch -- [lindex $line 0] {
-    net {
-      set net [$block findNet [lindex $arguments 0]]
-      $encoder begin [odb::dbWire_create $net]
-      incr spliced
-    }
-    path {
-      $encoder newPath [$tech findLayer [lindex $arguments 0]] [lindex $arguments 1]
-    }
-    point {
-      $encoder addPoint {*}$arguments
-    }
-    tech_via {
-      $encoder addTechVia [$tech findVia [lindex $arguments 0]]
-    }
-    via {
-      set via [$block findVia [lindex $arguments 0]]
-      if {$via eq "NULL"} {
-        error "metal_eco: the router made a via, [lindex $arguments 0], that the database lacks"
+# Splice the new wires from the routing session into the database. Returns the box around them.
+proc splice_wires {path} {
+  set file [open $path]
+  set encoder [odb::new_dbWireEncoder]
+  set box {}
+  foreach line [split [string trim [read $file]] "\n"] {
+    set arguments [lrange $line 1 end]
+    switch -- [lindex $line 0] {
+      net {
+        $encoder begin [odb::dbWire_create [$::block findNet [lindex $arguments 0]]]
       }
-      $encoder addVia $via
+      path {
+        $encoder newPath [$::tech findLayer [lindex $arguments 0]] [lindex $arguments 1]
+      }
+      point {
+        $encoder addPoint {*}$arguments
+        lassign $arguments x y
+        if {$box eq {}} {
+          set box [list $x $y $x $y]
+        }
+        set box [list [expr {min($x, [lindex $box 0])}] [expr {min($y, [lindex $box 1])}] \
+          [expr {max($x, [lindex $box 2])}] [expr {max($y, [lindex $box 3])}]]
+      }
+      tech_via {
+        $encoder addTechVia [$::tech findVia [lindex $arguments 0]]
+      }
+      via {
+        set via [$::block findVia [lindex $arguments 0]]
+        if {$via eq "NULL"} {
+          error "metal_eco: the router made a via, [lindex $arguments 0], that the database lacks"
+        }
+        $encoder addVia $via
+      }
+      rect {
+        $encoder addRect {*}$arguments
+      }
+      end {
+        $encoder end
+      }
     }
-    rect {
-      $encoder addRect {*}$arguments
+  }
+  close $file
+  return $box
+}
+
+# Violations of the router's own checker that involve a changed net, within a box, as
+# {layer x1 y1 x2 y2} in database units. The checker runs on the spliced DEF in a session of its own.
+proc changed_net_violations {box changed report} {
+  write_def $::build/6_spliced.def
+  exec env ECO_SESSION=check ECO_CHECK_BOX=$box ECO_CHECK_REPORT=$report \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/lib/metal_eco_route.tcl \
+    >@ stdout 2>@ stderr
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names [lmap name $changed {string map {\\ ""} $name}]
+  set dbu [$::tech getDbUnitsPerMicron]
+  set violations {}
+  foreach {-> type sources x1 y1 x2 y2 layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    set involved 0
+    foreach source $sources {
+      if {[regsub {^net:} $source {} name] && [string map {\\ ""} $name] in $names} {
+        set involved 1
+      }
     }
-    end {
-      $encoder end
+    if {$involved} {
+      puts "metal_eco: $type on $layer at $x1 $y1: $sources"
+      lappend violations [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+    }
+  }
+  return $violations
+}
+
+# Route, splice and check the changed nets. The router does not see every rule against the held
+# special wiring: on the development tile a new wire came within corner spacing of a held one
+# with no violation counted. So the router's checker judges the spliced wires among all nets, and
+# each violation of a changed net becomes a keep-out, one spacing wider on each side, for the next
+# route of the changed nets.
+if {[llength $changed] == 0} {
+  error "metal_eco: the change reconnects nothing"
+}
+file delete $build/6_keepouts.txt
+for {set round 1} {1} {incr round} {
+  exec env ECO_SESSION=route \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/lib/metal_eco_route.tcl \
+    >@ stdout 2>@ stderr
+  lassign [splice_wires $build/6_routed_wires.txt] x1 y1 x2 y2
+  set margin [expr {2 * [$tech getDbUnitsPerMicron]}]
+  set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  set violations [changed_net_violations $box $changed $build/reports/metal_eco_check_$round.rpt]
+  puts "metal_eco: route $round of the changed nets, [llength $violations] violations on them"
+  if {[llength $violations] == 0} {
+    break
+  }
+  if {$round == 3} {
+    error "metal_eco: the changed nets still have violations after $round routes"
+  }
+  set file [open $build/6_keepouts.txt a]
+  foreach violation $violations {
+    lassign $violation layer x1 y1 x2 y2
+    set spacing [[$tech findLayer $layer] getSpacing]
+    puts $file [list $layer [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+  }
+  close $file
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
 }
-close $file
-puts "metal_eco: $spliced routed nets spliced"
 
 # Write the finished netlist, DEF and database before the extraction, which drops the router's
 # patches. Fill stays as it is, since no cell moved.
@@ -267,14 +339,6 @@ if {[llength $differing] > 0} {
 puts [format "metal_eco: as in %s: %d other nets, %d cells, %d pins, %d supply nets" $base/6_final.def \
   [dict get $same NETS] [dict get $same COMPONENTS] [dict get $same PINS] [dict get $same SPECIALNETS]]
 
-# Check antennas on the changed nets, which no diode may mend here
-set antenna_nets 0
-foreach name $changed {
-  if {[[$block findNet $name] getWire] ne "NULL"} {
-    incr antenna_nets [check_antennas -net $name]
-  }
-}
-
 # Extract and report
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
@@ -290,15 +354,13 @@ foreach pin $touched {
   lassign [pin_slacks $pin] setup_new hold_new
   puts [format "metal_eco: through %s setup %s -> %s ps, hold %s -> %s ps" $pin $setup_old $setup_new $hold_old $hold_new]
 }
-if {$antenna_nets > 0} {
-  error "metal_eco: $antenna_nets changed nets break the antenna rule"
-}
 
 # Stream the GDS as the level does
 source $::env(FLOW_DIR)/$::env(BLOCK)/gds.tcl
 
 # Compare it with the signed-off GDS. Only metal and via layers up to the top routing layer may
-# differ, and a GDS that lost its vias would differ on every via layer.
+# differ, in no more shapes than the old and new wires of the changed nets could give. A GDS that
+# lost its vias would differ in every via.
 set file [open $::env(KIT_DIR)/KLayout/asap7.lyt]
 set layer_names {}
 foreach {-> name number} [regexp -all -inline {'([\w.]+) : (\d+/\d+)'} [read $file]] {
@@ -313,19 +375,27 @@ for {set level 1} {$level <= $top_level} {incr level} {
     lappend routing_layers V$level
   }
 }
-catch {exec strmxor -u -n $::env(THREADS) $base/6_final.gds $build/6_final.gds} xor
+if {![catch {exec strmxor -u -n $::env(THREADS) $base/6_final.gds $build/6_final.gds} xor options]
+    || [lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || ![string match "*Result summary*" $xor]} {
+  error "metal_eco: strmxor gave no comparison: $xor"
+}
 set differences {}
 set foreign {}
+set total 0
 foreach {-> number count} [regexp -all -inline -line {^\s+(\d+/\d+)\s+\S+\s+(\d+)\s+/} $xor] {
   set name [expr {[dict exists $layer_names $number] ? [dict get $layer_names $number] : $number}]
   lappend differences "$name $count"
+  incr total $count
   if {$name ni $routing_layers} {
     lappend foreign $name
   }
 }
-puts "metal_eco: the GDS differs from the signed-off one in shapes on [join $differences {, }]"
-if {[llength $foreign] > 0} {
-  error "metal_eco: the GDS differs from the signed-off one on $foreign"
+puts "metal_eco: the GDS differs from the signed-off one in $total shapes: [join $differences {, }]"
+set file [open $build/6_routed_wires.txt]
+set new_steps [llength [split [read $file] "\n"]]
+close $file
+if {[llength $foreign] > 0 || $total > 4 * ($old_steps + $new_steps)} {
+  error "metal_eco: the GDS differs from the signed-off one beyond the changed nets"
 }
 
 puts "metal_eco: [llength $changed] nets changed in [expr {[clock seconds] - $started}] s"

@@ -1,15 +1,26 @@
-# Metal-only change, routing session
+# Metal-only change, routing and checking sessions
 
-# This session reads the patched DEF, in which the changed nets have no wires. It holds every
-# other signal net as special wiring, which neither router moves, routes the changed nets, and
-# writes their new wires to 6_routed_wires.txt for the main session (metal_eco.tcl).
-# It reads the DEF and not the database, because the same steps on the database crashed.
+# The routing session (ECO_SESSION=route) reads the patched DEF, in which the changed nets have no
+# wires. It holds every other signal net as special wiring, which neither router moves, routes the
+# changed nets, and writes their new wires to 6_routed_wires.txt for the main session
+# (metal_eco.tcl). It reads the DEF and not the database, because the same steps on the database
+# crashed. The checking session (ECO_SESSION=check) reads the DEF with the new wires spliced in,
+# every net as it is, and runs the router's checker in a box, which a session can do only once.
 source $::env(FLOW_DIR)/lib/kit.tcl
 set started [clock seconds]
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
+
+# Check the spliced wires
+if {$::env(ECO_SESSION) eq "check"} {
+  read_def $build/6_spliced.def
+  set_layers
+  drt::check_drc -box $::env(ECO_CHECK_BOX) -output_file $::env(ECO_CHECK_REPORT)
+  exit
+}
+
 read_def $build/6_patched.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -136,6 +147,17 @@ foreach net [$block getNets] {
   incr held
 }
 puts "metal_eco_route: $held nets held as $shapes special shapes, [dict size $changed] nets to route"
+
+# Keep the new wires off the places where the main session's check found them too close to a
+# held wire
+if {[file exists $build/6_keepouts.txt]} {
+  set file [open $build/6_keepouts.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    odb::dbObstruction_create $block [$tech findLayer [lindex $line 0]] {*}[lrange $line 1 end]
+  }
+  close $file
+  puts "metal_eco_route: keep-outs from $build/6_keepouts.txt"
+}
 
 # Route the changed nets
 set_layers
