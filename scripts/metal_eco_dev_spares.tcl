@@ -1,10 +1,8 @@
 # Stand-in spares for developing the metal-only stage
 
-# This script is not part of the stage and has no use once the base layers hold spare groups. On a
-# copy of a finished tile without spares, it puts two INVx1_ASAP7_75t_L in place of two DECAPx1
-# cells nearest the centroid of the window and mask flops, named as the trial change expects
-# (spare_DEV_GROUP_inv0 and inv1), with both inputs on one undriven net. It then rewrites the copy's
-# netlist, DEF, database, parasitics and GDS, so that the copy stands as the signed-off base.
+# Open a copy of a finished tile without spares. This script is not part of the stage: it stands
+# in for the spare groups of the base layers until a base with spares exists, and rewrites the
+# copy's netlist, DEF, database, parasitics and GDS as a finished tile.
 # Run it as: make run-tcl SCRIPT=scripts/metal_eco_dev_spares.tcl THREADS=4 DEV_GROUP=g03
 source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
@@ -31,7 +29,7 @@ set centre_x [expr {$sum_x / $count}]
 set centre_y [expr {$sum_y / $count}]
 puts "dev_spares: centroid of $count window and mask flops at [expr {$centre_x / 1000.0}], [expr {$centre_y / 1000.0}] um"
 
-# Pick the two decap cells nearest to it
+# Pick the two DECAPx1 cells nearest to it
 set decaps {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "DECAPx1_ASAP7_75t_L"} {
@@ -41,7 +39,8 @@ foreach inst [$block getInsts] {
 }
 set decaps [lrange [lsort -integer -index 0 $decaps] 0 1]
 
-# Put an inverter and a filler of one site in each decap's place
+# Put an INVx1, named as the trial change expects, and a filler of one site in each decap's place,
+# with both inverter inputs on one undriven net that stands in for the group's tie net
 set db [ord::get_db]
 set inverter [$db findMaster INVx1_ASAP7_75t_L]
 set filler [$db findMaster FILLERxp5_ASAP7_75t_L]

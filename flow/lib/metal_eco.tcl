@@ -1,8 +1,5 @@
 # Metal-only change
 
-# Apply a change of netlist edits to the level's signed-off database, route only the changed nets
-# with every other wire held as it is (in metal_eco_route.tcl), and write the finished netlist,
-# DEF, database, parasitics and GDS into the change's own build folder.
 source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 set started [clock seconds]

@@ -1,11 +1,5 @@
 # Metal-only change, routing and checking sessions
 
-# The routing session (ECO_SESSION=route) reads the patched DEF, in which the changed nets have no
-# wires. It holds every other signal net as special wiring, which neither router moves, routes the
-# changed nets, and writes their new wires to 6_routed_wires.txt for the main session
-# (metal_eco.tcl). It reads the DEF and not the database, because the same steps on the database
-# crashed. The checking session (ECO_SESSION=check) reads the DEF with the new wires spliced in,
-# every net as it is, and runs the router's checker in a box, which a session can do only once.
 source $::env(FLOW_DIR)/lib/kit.tcl
 set started [clock seconds]
 read_lef $::env(TECH_LEF)
@@ -13,7 +7,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 
-# Check the spliced wires
+# Check the spliced wires with every net as it is (ECO_SESSION=check). The router's checker reads
+# the design once a session, so each check has a session of its own.
 if {$::env(ECO_SESSION) eq "check"} {
   read_def $build/6_spliced.def
   set_layers
@@ -21,6 +16,8 @@ if {$::env(ECO_SESSION) eq "check"} {
   exit
 }
 
+# Read the patched design (ECO_SESSION=route), whose changed nets have no wires. It is read from
+# the DEF, because the same steps on the database crashed.
 read_def $build/6_patched.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -135,7 +132,7 @@ proc hold_net {net} {
   return $shapes
 }
 
-# Hold every other signal net
+# Hold every other signal net, so that neither router moves it
 set held 0
 set shapes 0
 foreach net [$block getNets] {
@@ -164,7 +161,7 @@ set_layers
 global_route -allow_congestion -verbose
 detailed_route -output_drc $build/reports/metal_eco_drc.rpt -verbose 1
 
-# Write each changed net's new wire, one step a line
+# Write each changed net's new wire for the main session, one step a line
 set file [open $build/6_routed_wires.txt.partial w]
 set decoder [odb::new_dbWireDecoder]
 set unrouted {}
