@@ -190,14 +190,15 @@ handoff:
 # Metal-only change: make metal-eco ECO=NAME applies eco/NAME/change.tcl to the signed-off database
 # of the level that eco/NAME/eco.mk names, routes only the changed nets, and writes the finished
 # views into build/eco/NAME/. RTL patches in eco/NAME/ go to a copy of rtl/ there, with design files
-# that name the copy and its synthesis for the equivalence check. After a tile change,
-# make metal-eco-die ECO=NAME streams the die's GDS again with the changed tile.
+# that name the copy and its synthesis for the equivalence check. make metal-eco-flat-timing ECO=NAME
+# times the die flat with the change. After a tile change, make metal-eco-die ECO=NAME streams the
+# die's GDS again with the changed tile.
 ifdef ECO
 -include eco/$(ECO)/eco.mk
 endif
 ECO_DIR = build/eco/$(ECO)
 ECO_OPENROAD = openroad -no_init -no_splash -exit -threads 4
-.PHONY: metal-eco metal-eco-level metal-eco-die metal-eco-die-gds
+.PHONY: metal-eco metal-eco-level metal-eco-flat-timing metal-eco-die metal-eco-die-gds
 metal-eco:
 	@test -f eco/$(ECO)/eco.mk || { echo "metal-eco: eco/$(ECO)/eco.mk is missing"; exit 1; }
 	$(MAKE) --no-print-directory metal-eco-level BLOCK=$(ECO_LEVEL) ECO=$(ECO)
@@ -226,6 +227,11 @@ metal-eco-level:
 	  echo "metal-eco: views in $(ECO_DIR)/views"; \
 	fi; \
 	echo "metal-eco: $(ECO) on $(BLOCK) took $$(( $$(date +%s) - start )) s"
+
+# Flat die timing with the change, the other level as signed off
+metal-eco-flat-timing:
+	if [ "$(ECO_LEVEL)" = rast_tile ]; then top=build/rast_top; tile=$(ECO_DIR); else top=$(ECO_DIR); tile=build/rast_tile; fi; \
+	FLAT_TOP=$$top FLAT_TILE=$$tile FLAT_OUT=$(ECO_DIR)/flat_timing sta -no_init -exit scripts/flat_timing.tcl
 
 metal-eco-die:
 	$(MAKE) --no-print-directory BLOCK=rast_top ECO=$(ECO) metal-eco-die-gds

@@ -145,6 +145,9 @@ setup and hold. The deck runs on a drawn share of the windows (36 of 117),
 with the same default draw as the failing run, in which it found the corner
 spacing at the changed nets.
 
+A second run of the stage, at ``bee5b66``, wrote the same DEF, netlist and new
+wires byte for byte, in 562 s.
+
 The stage ran on 4 threads beside a die build. Each route of the changed nets
 takes about a minute, most of it reading the DEF, holding the other nets and
 the router's pin access. The tile's views from the changed database have the
@@ -163,5 +166,7 @@ Not run
   for the first functional change in the tile, as does the RTL patch step
   (tried by hand on a copy: the patch applied and both design files named the
   copy).
+- The stage's check of the tile input edges, which runs only at the die, and
+  ``make metal-eco-flat-timing``, which needs a finished die.
 - The function checks, power, drop and ``record`` of the change
-  configurations, and the die's tile-input edge and flat timing.
+  configurations.

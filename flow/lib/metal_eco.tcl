@@ -115,6 +115,12 @@ foreach pin $touched {
 }
 set setup_before [setup_wns]
 set hold_before [hold_wns]
+set hook $::env(FLOW_DIR)/$::env(BLOCK)/tile_inputs.tcl
+if {[file exists $hook]} {
+  source $hook
+  set limit_ps [tile_input_limit_ps]
+  set over_before [lmap item [tile_inputs_over $limit_ps] {get_full_name [lindex $item 0]}]
+}
 set cells_before [cell_notes]
 set nets_before [net_notes]
 
@@ -350,6 +356,21 @@ foreach pin $touched {
   lassign [dict get $slacks_before $pin] setup_old hold_old
   lassign [pin_slacks $pin] setup_new hold_new
   puts [format "metal_eco: through %s setup %s -> %s ps, hold %s -> %s ps" $pin $setup_old $setup_new $hold_old $hold_new]
+}
+
+# Judge the tile input edges again, in a level that holds tiles
+if {[info procs tile_inputs_over] ne ""} {
+  set over [lmap item [tile_inputs_over $limit_ps] {get_full_name [lindex $item 0]}]
+  set new_over {}
+  foreach pin $over {
+    if {$pin ni $over_before} {
+      lappend new_over $pin
+    }
+  }
+  puts [format "metal_eco: tile inputs over %.0f ps: %d before, %d after" $limit_ps [llength $over_before] [llength $over]]
+  if {[llength $new_over] > 0} {
+    error "metal_eco: the change takes tile inputs past their edge limit: $new_over"
+  }
 }
 
 # Stream the GDS as the level does
