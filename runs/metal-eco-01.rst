@@ -1,5 +1,5 @@
-Metal-only change 01: the routing method on a development tile
-=================================================================
+Metal-only change 01: the routing method on development bases
+===============================================================
 
 The metal-only stage (``make metal-eco ECO=NAME``) was developed on a copy of
 the finished tile of a fresh build at ``f1c5216`` (setup +22.9 ps, hold
@@ -155,18 +155,45 @@ same LEF as the base and Liberty tables within 0.1 ps of the base's.
 The dev tie net has no wire, so ``nets_rerouted`` is 3 here and will be 4 on
 the spare base, which is the bound in ``signoff/eco_trial_tile.toml``.
 
+The die
+-------
+
+The die's finish stage of the same build, before its ECO, became a
+development die base in the same way: ``spare_g03_inv0`` and
+``spare_g03_inv1`` replaced two ``DECAPx1`` cells at the centroid of the 414
+flops of ``u_figure_spine``, at (52.2, 93.9) um. The tile's views were those
+of the same build. ``eco/trial_top`` took ``tile_fig_data[39]$_DFF_P_/D``, a
+register of the spine that feeds a tile, and ran unchanged::
+
+   metal_eco_route: 11536 nets held as 239782 special shapes, 4 nets to route
+   [INFO GRT-0014] Routed nets: 3
+   [INFO DRT-0199]   Number of violations = 0.
+   metal_eco_route: wrote build/eco/trial_top/6_routed_wires.txt in 46 s
+   metal_eco: route 1 of the changed nets, 0 violations on them
+   metal_eco: as in build/rast_top/6_final.def: 11536 other nets, 61702 cells, 299 pins, 2 supply nets
+   metal_eco: through tile_fig_data[39]$_DFF_P_/D setup 392.7 -> 374.4 ps, hold 57.9 -> 65.4 ps
+   metal_eco: tile inputs over 40 ps: 58 before, 58 after
+   metal_eco: the GDS differs from the signed-off one in 37 shapes: M2 14, V1 6, V2 4, M3 8, V3 2, M4 3
+   metal-eco: trial_top on rast_top took 219 s
+
+Sign-off (``--only frozen,equiv,goals,routing,slack``) passed ``frozen``
+(``nets_rerouted`` 3, no cell added, removed, resized or moved), ``equiv`` and
+``routing``. ``slack`` failed on one hold path, ``pix_ready`` to
+``u_pixel_gather.beat_ready`` by 7.2 ps at SS, which the base without the
+change misses by the same 7.2 ps: the base is the die before the ECO that
+mends its hold and its 58 slow tile inputs. ``goals`` had no bench or
+placement figures under ``--only``.
+
 Not run
 -------
 
 - The trial of record: the spare base of both levels did not exist yet.
   ``eco/trial_tile`` and ``eco/trial_top`` name group ``g03`` until then.
-- The die's trial. No finished die database was available, so the stage has
-  not yet read a die DEF, held its nets or routed in its spine.
+- The die's trial on a signed-off die, and the deck and LVS on the changed die.
 - ``signoff/eco_tile_change_top.toml`` and ``make metal-eco-die``, which wait
   for the first functional change in the tile, as does the RTL patch step
   (tried by hand on a copy: the patch applied and both design files named the
   copy).
-- The stage's check of the tile input edges, which runs only at the die, and
-  ``make metal-eco-flat-timing``, which needs a finished die.
+- ``make metal-eco-flat-timing``, which needs a signed-off die.
 - The function checks, power, drop and ``record`` of the change
   configurations.

@@ -1,9 +1,11 @@
 # Stand-in spares for developing the metal-only stage
 
-# Open a copy of a finished tile without spares. This script is not part of the stage: it stands
+# Open a copy of a finished level without spares. This script is not part of the stage: it stands
 # in for the spare groups of the base layers until a base with spares exists, and rewrites the
-# copy's netlist, DEF, database, parasitics and GDS as a finished tile.
-# Run it as: make run-tcl SCRIPT=scripts/metal_eco_dev_spares.tcl THREADS=4 DEV_GROUP=g03
+# copy's netlist, DEF, database, parasitics and GDS as a finished level. Run it as
+#   make run-tcl SCRIPT=scripts/metal_eco_dev_spares.tcl THREADS=4 DEV_GROUP=g03 DEV_FLOPS='window|mask'
+#   make run-tcl SCRIPT=scripts/metal_eco_dev_spares.tcl THREADS=4 DEV_GROUP=g03 DEV_FLOPS=u_figure_spine BLOCK=rast_top
+# where DEV_FLOPS matches the names of the flops around whose centroid the stand-ins go.
 source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 open_design $build/6_final.odb
@@ -13,12 +15,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set group $::env(DEV_GROUP)
 
-# Find the centroid of the window and mask flops
+# Find the centroid of the flops named
 set count 0
 set sum_x 0
 set sum_y 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && [regexp {window|mask} [$inst getName]]} {
+  if {[[$inst getMaster] isSequential] && [regexp $::env(DEV_FLOPS) [$inst getName]]} {
     lassign [$inst getLocation] x y
     incr sum_x $x
     incr sum_y $y
@@ -27,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 set centre_x [expr {$sum_x / $count}]
 set centre_y [expr {$sum_y / $count}]
-puts "dev_spares: centroid of $count window and mask flops at [expr {$centre_x / 1000.0}], [expr {$centre_y / 1000.0}] um"
+puts "dev_spares: centroid of $count flops matching $::env(DEV_FLOPS) at [expr {$centre_x / 1000.0}], [expr {$centre_y / 1000.0}] um"
 
 # Pick the two DECAPx1 cells nearest to it
 set decaps {}
