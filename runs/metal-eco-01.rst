@@ -184,16 +184,21 @@ change misses by the same 7.2 ps: the base is the die before the ECO that
 mends its hold and its 58 slow tile inputs. ``goals`` had no bench or
 placement figures under ``--only``.
 
+After the tile's trial, ``make metal-eco-die ECO=trial_tile`` streamed the
+development die again with the changed tile in 13 s. ``strmxor -u`` finds it
+different from the base die's GDS in the tile's own 65 shapes, 520 flat in the
+eight placements, and nowhere else.
+
 Not run
 -------
 
 - The trial of record: the spare base of both levels did not exist yet.
   ``eco/trial_tile`` and ``eco/trial_top`` name group ``g03`` until then.
 - The die's trial on a signed-off die, and the deck and LVS on the changed die.
-- ``signoff/eco_tile_change_top.toml`` and ``make metal-eco-die``, which wait
-  for the first functional change in the tile, as does the RTL patch step
-  (tried by hand on a copy: the patch applied and both design files named the
-  copy).
+- ``signoff/eco_tile_change_top.toml``, which waits for the first functional
+  change in the tile, as does the RTL patch step with its synthesis (the patch
+  and design file commands were tried by hand on a copy: the patch applied and
+  both design files named the copy).
 - ``make metal-eco-flat-timing``, which needs a signed-off die.
 - The function checks, power, drop and ``record`` of the change
   configurations.
