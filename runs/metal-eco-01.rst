@@ -195,10 +195,16 @@ Not run
 - The trial of record: the spare base of both levels did not exist yet.
   ``eco/trial_tile`` and ``eco/trial_top`` name group ``g03`` until then.
 - The die's trial on a signed-off die, and the deck and LVS on the changed die.
-- ``signoff/eco_tile_change_top.toml``, which waits for the first functional
-  change in the tile, as does the RTL patch step with its synthesis (the patch
-  and design file commands were tried by hand on a copy: the patch applied and
-  both design files named the copy).
+- A whole run of ``signoff/eco_tile_change_top.toml``, which waits for the
+  first functional change in the tile. A stand-in change (the trial's edits
+  with a patch that adds a comment to the intake's RTL, not kept) took the
+  stage through the RTL copy, its synthesis (the same netlist as the frozen
+  one) and the die's GDS. On it the configuration passed ``design`` (14 items,
+  the generated design file naming the patched copy) and ``macros`` (7 items,
+  the changed tile's views and GDS), and ``levels`` failed for want of the
+  tile change's own sign-off report, as it must. A ``[frozen]`` table in this
+  configuration ended in an error, since its start was the final layout itself
+  (the die's own database does not change), so the configuration has none.
 - ``make metal-eco-flat-timing``, which needs a signed-off die.
 - The function checks, power, drop and ``record`` of the change
   configurations.
