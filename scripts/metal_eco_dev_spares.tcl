@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set group $::env(DEV_GROUP)
 
-# Find the centroid of the flops named
+# Find the flops' centroid
 set count 0
 set sum_x 0
 set sum_y 0
@@ -31,7 +31,7 @@ set centre_x [expr {$sum_x / $count}]
 set centre_y [expr {$sum_y / $count}]
 puts "dev_spares: centroid of $count flops matching $::env(DEV_FLOPS) at [expr {$centre_x / 1000.0}], [expr {$centre_y / 1000.0}] um"
 
-# Pick the two DECAPx1 cells nearest to it
+# Pick the two nearest DECAPx1 cells
 set decaps {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "DECAPx1_ASAP7_75t_L"} {
@@ -66,7 +66,7 @@ foreach item $decaps index {0 1} {
 global_connect
 check_placement -verbose
 
-# Write the copy again as a finished tile
+# Write the copy as a finished level
 write_verilog $build/6_final.v
 write_def $build/6_final.def
 save_stage 6_final

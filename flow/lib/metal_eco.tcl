@@ -7,7 +7,7 @@ set base $::env(ECO_BASE)
 set change $::env(ECO_CHANGE)
 puts "metal_eco: $change on $base/6_final.odb, into $build"
 
-# Open the signed-off database with its parasitics
+# Open the signed-off database
 open_design $base/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -41,7 +41,7 @@ proc net_notes {} {
   return $notes
 }
 
-# Worst setup slack at the slow corner and hold slack at the fast corner through a pin, in ps
+# Setup (SS) and hold (FF) slack through a pin
 proc pin_slacks {pin} {
   set slacks {}
   foreach {delay scene} {max slow min fast} {
@@ -55,8 +55,7 @@ proc pin_slacks {pin} {
   return $slacks
 }
 
-# Sink for a trial: the data pin of a flop, not a spare, nearest to a spare cell with at least the
-# margin of setup slack at the slow corner, in ps. Change files may call it.
+# Trial sink: the flop data pin nearest a spare with the margin of setup slack
 proc trial_sink {spare margin_ps} {
   lassign [[$::block findInst $spare] getLocation] spare_x spare_y
   set candidates {}
@@ -108,7 +107,7 @@ set touched [lsort -unique [lmap pin $named_pins {
   set pin
 }]]
 
-# Note the slack through the touched pins, the cells and the nets
+# Note slack, cells and nets
 set slacks_before {}
 foreach pin $touched {
   dict set slacks_before $pin [pin_slacks $pin]
@@ -127,7 +126,7 @@ set nets_before [net_notes]
 # Apply the change
 source $change
 
-# Allow reconnections only. A changed cell fails the stage.
+# Allow reconnections only
 set cells_after [cell_notes]
 set moved {}
 dict for {name note} $cells_before {
@@ -144,7 +143,7 @@ if {[llength $moved] > 0} {
   error "metal_eco: the change adds, removes, moves or resizes cells: [lrange $moved 0 9]"
 }
 
-# Find the changed nets: new ones and those whose pins differ
+# Find the changed nets
 set nets_after [net_notes]
 set changed {}
 dict for {name pins} $nets_after {
@@ -180,7 +179,7 @@ puts $file [join $changed "\n"]
 close $file
 write_def $build/6_patched.def
 
-# Splice the new wires from the routing session into the database. Returns the box around them.
+# Splice routed wires, returning their box
 proc splice_wires {path} {
   set file [open $path]
   set encoder [odb::new_dbWireEncoder]
@@ -300,7 +299,7 @@ write_verilog $build/6_final.v
 write_def $build/6_final.def
 save_stage 6_final
 
-# Compare every other net, and the cells, pins and supplies, with the signed-off DEF
+# Compare with the signed-off DEF
 proc def_entries {path} {
   set file [open $path]
   set entries {}
@@ -358,7 +357,7 @@ foreach pin $touched {
   puts [format "metal_eco: through %s setup %s -> %s ps, hold %s -> %s ps" $pin $setup_old $setup_new $hold_old $hold_new]
 }
 
-# Judge the tile input edges again, in a level that holds tiles
+# Check tile input edges
 if {[info procs tile_inputs_over] ne ""} {
   set over [lmap item [tile_inputs_over $limit_ps] {get_full_name [lindex $item 0]}]
   set new_over {}

@@ -37,7 +37,7 @@ proc patch_offsets {wire decoder} {
   return [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
 }
 
-# Box of a segment from one point to the next, each end reaching out by its extension
+# Box of one segment
 proc segment_box {x1 y1 extension1 x2 y2 extension2 half_width} {
   if {$x1 > $x2 || $y1 > $y2} {
     lassign [list $x2 $y2 $extension2 $x1 $y1 $extension1] x1 y1 extension1 x2 y2 extension2
@@ -132,7 +132,7 @@ proc hold_net {net} {
   return $shapes
 }
 
-# Hold every other signal net, so that neither router moves it
+# Hold every other signal net
 set held 0
 set shapes 0
 foreach net [$block getNets] {
@@ -145,8 +145,7 @@ foreach net [$block getNets] {
 }
 puts "metal_eco_route: $held nets held as $shapes special shapes, [dict size $changed] nets to route"
 
-# Keep the new wires off the places where the main session's check found them too close to a
-# held wire
+# Add the keep-outs of earlier checks
 if {[file exists $build/6_keepouts.txt]} {
   set file [open $build/6_keepouts.txt]
   foreach line [split [string trim [read $file]] "\n"] {
@@ -161,7 +160,7 @@ set_layers
 global_route -allow_congestion -verbose
 detailed_route -output_drc $build/reports/metal_eco_drc.rpt -verbose 1
 
-# Write each changed net's new wire for the main session, one step a line
+# Write the new wires, one step a line
 set file [open $build/6_routed_wires.txt.partial w]
 set decoder [odb::new_dbWireDecoder]
 set unrouted {}
