@@ -42,7 +42,8 @@ foreach inst [$block getInsts] {
 set decaps [lrange [lsort -integer -index 0 $decaps] 0 1]
 
 # Put an INVx1, named as the trial change expects, and a filler of one site in each decap's place,
-# with both inverter inputs on one undriven net that stands in for the group's tie net
+# with both inverter inputs on one undriven net that stands in for the group's tie net. Both are
+# held with dont_touch, as the base layers hold their spares.
 set db [ord::get_db]
 set inverter [$db findMaster INVx1_ASAP7_75t_L]
 set filler [$db findMaster FILLERxp5_ASAP7_75t_L]
@@ -64,6 +65,9 @@ foreach item $decaps index {0 1} {
   $gap setPlacementStatus PLACED
 }
 global_connect
+foreach object [list $tie [$block findInst spare_${group}_inv0] [$block findInst spare_${group}_inv1]] {
+  $object setDoNotTouch 1
+}
 check_placement -verbose
 
 # Write the copy as a finished level

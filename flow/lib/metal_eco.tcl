@@ -123,6 +123,19 @@ if {[file exists $hook]} {
 set cells_before [cell_notes]
 set nets_before [net_notes]
 
+# Lift dont_touch from the cells and nets of the named pins for the edits. The base layers hold
+# the spares and their tie nets so, and the database refuses to reconnect them (ODB-0369).
+set held {}
+foreach pin [lsort -unique $named_pins] {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  foreach object [list [$iterm getInst] [$iterm getNet]] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+}
+
 # Apply the change
 source $change
 
@@ -291,6 +304,12 @@ for {set round 1} {1} {incr round} {
     }
   }
 }
+
+# Hold the lifted cells and nets again
+foreach object $held {
+  $object setDoNotTouch 1
+}
+puts "metal_eco: dont_touch lifted and set again on [llength $held] cells and nets"
 
 # Write the finished netlist, DEF and database before the extraction, which drops the router's
 # patches. Fill stays as it is, since no cell moved.
