@@ -148,6 +148,15 @@ spacing at the changed nets.
 A second run of the stage, at ``bee5b66``, wrote the same DEF, netlist and new
 wires byte for byte, in 562 s.
 
+The base layers hold every spare and its tie nets with ``dont_touch``, and the
+database then refuses the edits (``[ERROR ODB-0369] Attempt to connect iterm
+of dont_touch instance spare_g03_inv0``, on a stand-in held so). The stage
+lifts the flag from the cells and nets of the change's pins and sets it again
+before writing. With the stand-ins and their tie net held, the trials of both
+levels wrote the same DEF, netlist and new wires as without::
+
+   metal_eco: dont_touch lifted and set again on 3 cells and nets
+
 The stage ran on 4 threads beside a die build. Each route of the changed nets
 takes about a minute, most of it reading the DEF, holding the other nets and
 the router's pin access. The tile's views from the changed database have the
