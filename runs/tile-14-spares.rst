@@ -96,11 +96,15 @@ them, with no entry for the spares, and fails on slew::
 The pins over the limit are the 109 loads of one BUFx10 (``place2626``)
 that placement's repair put behind a NAND2 of the intake, spread 32 um along
 the figure edge (x 49 to 57 um, y 42 to 75 um). In tile run 13 the same NAND2
-drove two buffers of 44 and 84 loads. Placement's repair judged the net by
-its estimated wire, and the tile had no slew repair after placement. The
-tile now repairs slew and capacitance 10% inside the limits after timing
-repair at every stage and on the global route's wires (``REPAIR_DESIGN_ARGS``
-in the tile's settings), as the die does at 20%.
+drove two buffers of 44 and 84 loads. The net routed 148 um (M2 38 um, M3
+83 um, M4 25 um), and the placement estimate on the finished database gives
+its far pins 109 ps, a third of the extracted edge, so no margin on the
+estimated slew finds it. A rebuild with repair 10% inside the slew and
+capacitance limits at every stage, on the global route's wires too, found no
+slew violation at the global route and was stopped there. The tile's flow
+constraints now limit fanout to 64 for repair (sign-off judges slew, not
+fanout). No other net of tile runs 13 and 14 passed 92 loads, and 20 nets of
+tile run 14 had more than 64.
 
 The die through its clock tree (die run 20, 4 threads): placement setup
 +35.0 ps with ideal clocks (+41.4 ps in die run 19), after the tree setup
