@@ -222,7 +222,11 @@ flow. The results of the covering tests and runs are recorded in runs/.
        back. Each change's sign-off bounds ``nets_rerouted`` by its own nets
        and judges the tile-input edge and flat timing again.
      - The trial changes in the tile and in the spine (``nets_rerouted`` and
-       ``frozen`` in their sign-off). Not yet run on the base with spares.
+       ``frozen`` in their sign-off). On development copies of release 1.1's
+       finished levels with two stand-in inverters, each trial routed its 3
+       nets and left every other net, cell and pin as in the base, and the
+       tile's change passed ``frozen``, ``equiv``, timing, routing, DRC and
+       LVS (``runs/metal-eco-01.rst``). Not yet run on the bases with spares.
    * - R17
      - A full group takes about 2.0 um2, so thirty groups take 59 um2, 0.75
        points of utilization over the L, which the frozen outline cannot hold
@@ -252,5 +256,8 @@ flow. The results of the covering tests and runs are recorded in runs/.
      - high
      - The die's configuration for a tile change takes the tile's patched RTL
        copy with the tile's new GDS, views and sign-off report.
-     - The die's change configuration, not yet exercised: the first
-       functional change in the tile will run it.
+     - The die's change configuration (``signoff/eco_tile_change_top.toml``),
+       not yet exercised: the first functional change in the tile will run
+       it. On a stand-in change with a comment-only patch it read the patched
+       copy (``design``) and the changed tile's views and GDS (``macros``),
+       and ``levels`` failed for want of the tile change's own sign-off.

@@ -75,3 +75,8 @@ die-18,rast_top,signoff,19.3,0,4.8,0,0,1820.5,11361,,SIGNOFF PASS 29 checks with
 die-18,rast_top,flat,3.0,0,6.3,,,,,,flat timing with tile run 11: func setup +3.0 ps hold +6.3 ps; shift hold +6.7 ps; through the tiles' outputs +90.6 ps or more; flat drop at 1.25 x peak VDD 1.507% VSS 1.252% (241.2 mW)
 die-18r,rast_top,eco,9.6,0,8.2,0,0,1820.5,11361,,the ECO at 7a1eb82 (shared steps in flow/lib/eco_cells.tcl; no GDS in the second session) on a copy of the finish stage of die run 18: same 49 swaps and 21 resized drivers; netlist DEF and GDS identical to die run 18 (SPEF apart from its date line); sessions 60 min 24 s and 51 min
 tile-12,rast_tile,signoff,22.9,0,8.0,0,0,4002.1,27192,51.2,make signoff from an empty build folder at 9e32e20 on a new machine; tile steps to their end (build 49 min on 8 threads); SIGNOFF PASS 27 checks; runs/signoff.csv unchanged; scan SLVT floorplan drop and peak stream figures equal to tile run 11; die build stopped in routing
+tile-13,rast_tile,signoff,22.9,0,8.0,0,0,4002.1,27192,51.2,make signoff from an empty build folder at f1c5216 on this machine; build 45 min on 8 threads; SIGNOFF PASS 27 checks; scan SLVT floorplan drop and peak stream checks pass with tile run 11's figures
+die-19,rast_top,eco,,,,,,,,,make signoff at f1c5216: die build 20:47 to 23:47 with its three ECO sessions; the die's own checks (scan xprop vt die-final) pass; flat check at 9921c14 on its netlist and SPEF: every register clocked in shift (1922 top and 36072 tile) against 606 and 27880 with test_mode held; shift hold +6.3 ps FF; func setup +3.0 ps hold +6.3 ps
+tile-14,rast_tile,signoff,23.7,0,8.7,0,0,4047.8,27572,51.8,first tile with spares (20 groups; 4 threads; not a run of record); SIGNOFF FAIL on slew only: 20 pins of one BUFx10 on 109 pins at 328.6 ps against 320 ps; spare scan (4549 flops) and floorplan checks pass
+die-20,rast_top,cts,8.7,0,10.0,,,,,,die with 12 spare groups through its clock tree on tile run 13's views (4 threads); 1946 flops with 24 spare flops on clk; spare check passes after gplace place and cts
+metal-eco-01,rast_tile,eco,22.9,0,8.0,0,0,,,,metal-only trial on a development copy of tile run 13's build with two stand-in inverters: 3 nets routed with all other nets held; second route after the router's checker found one M3 corner spacing; signoff frozen equiv timing routing drc lvs pass; nets_rerouted 3

@@ -29,6 +29,13 @@ die 29), the project's own checks passed, and `signoff/pending` holds no row. `s
   times the peak) pass. Its netlist and DEF are the same files as those of die run 17b, which
   applied the ECO's third session by hand.
 
+Release 1.2 is in progress at the head of `main` and is not signed off. It puts spare cells into
+both levels' base layers (20 groups in the tile, 12 in the top; specification, section Spare
+cells) and adds a metal-only change stage (`make metal-eco`). Neither level has been built to a
+signed-off finish with spares yet: the first tile with spares (tile run 14) failed sign-off on
+slew at one net, and the die with spares was taken only through its clock tree (die run 20). The
+figures below remain those of release 1.1 unless a row names another run.
+
 The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
 (commits `abcfe4c` and `ba6b7d6`), and the top gained a reset register for each tile and two scan
 input registers for each die chain (die run 12, design review rows R12 to R14). The testbench
@@ -43,7 +50,7 @@ the run of record at `258fdbb`.
 |---|---|---|---|
 | Clock, tile | 909 ps at SS 0.63 V 100 C, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +22.9 ps (SS), hold +8.0 ps (FF), both modes, extracted | signoff, tile run 11 (`258fdbb`) |
 | Clock, die | as above | setup +19.3 ps (SS), hold +4.8 ps (FF), both modes, extracted | signoff, die run 18 (`258fdbb`) |
-| Clock, flat across both levels | as above | setup +3.0 ps (SS), hold +6.3 ps (FF) in `func`; hold +6.7 ps (FF) in `shift` | `make check-flat-timing`, die run 18 (`258fdbb`) with tile run 11 (`258fdbb`) |
+| Clock, flat across both levels | as above | setup +3.0 ps (SS), hold +6.3 ps (FF) in `func`; hold +6.3 ps (FF) in `shift`, every register of both levels clocked in both modes | `scripts/flat_timing.tcl` at `9921c14` on die run 19 (`f1c5216`, the same design as `258fdbb`) with tile run 13 (`runs/die-19-flat-shift.rst`); die run 18 gave the same `func` figures and +6.7 ps in `shift` with the gated registers left unclocked |
 | Slew | Liberty limits, 40 ps at the tile's data inputs | both levels pass; worst tile input 39.5 ps at SS on the flow's extraction (6 over, worst 43.0 ps, before the ECO's third session) | signoff, tile run 11 (`258fdbb`), die run 18 (`258fdbb`) |
 | Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload`, signoff (bench), tile run 11 (`258fdbb`) |
 | Close to last gray pixel | at most 20 cycles | 18 | testbench `+test=workload`, signoff (bench), tile run 11 (`258fdbb`) |
@@ -90,6 +97,7 @@ steps one after another.
 | `make flat-timing-views` | the same timing with the tile's views in place of its netlist, to compare the slack through each tile's port groups |
 | `make check-peak-streams` | tile power of each legal peak stream from the finished netlist's activity |
 | `make check-flat-ir-tile`, `check-flat-ir` | static drop of the tile alone (against signoff's figure), then of the whole die at 1.25 times the peak power from the bumps, with maps |
+| `make metal-eco ECO=NAME` | a metal-only change: applies `eco/NAME/change.tcl` (netlist edits on spares) to the signed-off database of the level that `eco/NAME/eco.mk` names, routes only the changed nets with every other net held as special wiring, checks that no other net, cell or pin changed, and writes netlist, DEF, SPEF, GDS and, for the tile, views into `build/eco/NAME/`; `signoff/eco_NAME.toml` judges it with a `[frozen]` table (`runs/metal-eco-01.rst`); `metal-eco-flat-timing` and `metal-eco-die` time the die flat with a changed tile and stream the die's GDS with it |
 | `make handoff` | gathers, without rebuilding, the hand-off in `build/handoff/`: tile LEF and Liberty for each corner, netlists, SPEF, GDS, SDC, the peak streams and drop maps, each level's grid table and picture, the Vt mix, and a manifest with the run that judged each file |
 
 A stage runs again only when the content of its inputs or settings changes. `build/` may be a
@@ -113,8 +121,27 @@ with pytest and docutils. The kit is ASAP7 as installed with OpenROAD-flow-scrip
 
 ## Open items
 
-`signoff/pending` holds no row: the run of record (tile run 11, die run 18) passes every sign-off
-check at both levels. What remains are weaknesses, not misses:
+Release 1.2 (spare cells and metal-only changes) is open:
+
+- Tile run 14, the first tile with spares (4 threads, not a run of record), routed at 51.8% over
+  the L with setup +23.7 ps and hold +8.7 ps, and its spare, scan and floorplan checks passed. Its
+  sign-off failed on slew only: 20 pins of one BUFx10 that drives 109 pins along the figure edge
+  reach 328.6 ps at SS against 320 ps (`runs/tile-14-spares.rst`, listed in `signoff/pending`).
+  The tile's flow constraints now limit fanout to 64 for repair; that build had not finished at
+  this commit.
+- The die with spares has been built only through its clock tree, on release 1.1's tile views
+  (die run 20: setup +8.7 ps, hold +10.0 ps, 24 spare flops on `clk`).
+- No run of record of either level with spares, and so no before-and-after table against release
+  1.1, peak power, flat drop or hand-off with spares.
+- The metal-only stage is proven on development copies of release 1.1's finished levels with two
+  stand-in inverters (`runs/metal-eco-01.rst`: 3 nets routed, every other net, cell and pin as in
+  the base, the tile's change signed off on `frozen`, `equiv`, timing, routing, DRC and LVS). The
+  trials of record on the spare bases (`eco/trial_tile`, `eco/trial_top`) have not run, and the
+  die's configuration for a tile change (`signoff/eco_tile_change_top.toml`) waits for the first
+  functional change. The spare check does not yet tell a used spare from a broken group.
+
+Release 1.1 (`258fdbb`) passes every sign-off check at both levels in its run of record (tile run
+11, die run 18). What remains of it are weaknesses, not misses:
 
 - The ECO's third session routes 42 nets again in 54 minutes, 51 of them in the detailed router,
   because the router visits the whole die in each pass (516 violations after the first pass, 280,
