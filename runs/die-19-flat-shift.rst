@@ -140,5 +140,13 @@ input into gated chain flops are now timed as well.
 
 Not run: this check on the sign-off's own extraction of die run 19 (the
 make signoff step ran the script of ``f1c5216``), and a run of record with
-the new script. ``make flat-timing-views`` uses the same script and so takes
-the same fix.
+the new script.
+
+``make flat-timing-views`` uses the same script. Run with tile run 13's
+views on the same die netlist, it printed a figure or a listed reason for
+every tile port group in both modes and no failure. In ``shift`` every
+``scan_out`` group has a path, for example ``u_tile0/scan_out`` at +9,414.3
+ps setup and +87.1 ps hold (+86.0 ps in flat timing)::
+
+   flat: shift, test_mode left live so that the clock gates pass the clock
+   flat: shift through u_tile0/scan_out setup 9414.3 ps, hold 87.1 ps
