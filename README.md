@@ -78,7 +78,9 @@ function checks first since they take longest (754 s, most of it the mutants' pr
 whole die); each step's log is printed whole when it ends, and the last line counts the passed
 and failed steps. `.ci/run` took 12 min 41 s on a clean clone of `a20c264` and 10 min 3 s on one
 of `9e32e20` on this machine (8 passed, 0 failed each time), against 24 to 25 minutes with the
-steps one after another.
+steps one after another. On a clean clone of `9921c14`, with the spares and the flow checks'
+shift endpoints, it took 16 min 53 s beside a die sign-off and a tile build (8 passed, 0 failed).
+The tile's CI step now also runs the spare check, and judges every endpoint in `shift`.
 
 | Command | What it does |
 |---|---|
