@@ -4,8 +4,13 @@ Die run 19: flat timing of every register in shift
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of ``f1c5216``
 with an empty build folder on this machine (tile run 13 and die run 19, 8 and
 12 threads). Both levels were built to GDS again, the die with its three ECO
-sessions (build-tile 20:02 to 20:47, build-top 20:47 to 23:47). Tile run 13's
-sign-off passed with the figures of tile run 11.
+sessions (build-tile 20:02 to 20:47, build-top 20:47 to 23:47), beside other
+runs. All 15 steps passed by 00:54, and both levels gave SIGNOFF PASS with the
+figures of tile run 11 and die run 18 (die setup +19.3 ps, hold +4.8 ps,
+11,361 cells), so ``--record`` left ``runs/signoff.csv`` unchanged. Its flat
+step, with the script of ``f1c5216`` on the sign-off's extraction, printed the
+same counts and slacks as the "before" run below (606 and 27,880 registers in
+``shift``, hold +6.7 ps at FF).
 
 In ``shift`` the flat check timed only part of the die. The shift constraints
 hold ``test_mode`` at 1, which holds every clock gate's test enable at 1, and

@@ -104,7 +104,8 @@ capacitance limits at every stage, on the global route's wires too, found no
 slew violation at the global route and was stopped there. The tile's flow
 constraints now limit fanout to 64 for repair (sign-off judges slew, not
 fanout). No other net of tile runs 13 and 14 passed 92 loads, and 20 nets of
-tile run 14 had more than 64.
+tile run 14 had more than 64. Tile run 15 is the build with the limit
+(``runs/tile-15-fanout.rst``).
 
 The die through its clock tree (die run 20, 4 threads): placement setup
 +35.0 ps with ideal clocks (+41.4 ps in die run 19), after the tree setup

@@ -128,9 +128,12 @@ Release 1.2 (spare cells and metal-only changes) is open:
 - Tile run 14, the first tile with spares (4 threads, not a run of record), routed at 51.8% over
   the L with setup +23.7 ps and hold +8.7 ps, and its spare, scan and floorplan checks passed. Its
   sign-off failed on slew only: 20 pins of one BUFx10 that drives 109 pins along the figure edge
-  reach 328.6 ps at SS against 320 ps (`runs/tile-14-spares.rst`, listed in `signoff/pending`).
-  The tile's flow constraints now limit fanout to 64 for repair; that build had not finished at
-  this commit.
+  reach 328.6 ps at SS against 320 ps (`runs/tile-14-spares.rst`). The tile's flow constraints
+  now limit fanout to 64 for repair. Tile run 15, built so on 8 threads (`runs/tile-15-fanout.rst`),
+  routed at 51.2% over the L with the spares and no slew over its limit, and its spare, scan and
+  floorplan checks pass; its setup and hold on the flow's extraction, +21.3 ps and +7.2 ps, are
+  1.6 ps and 0.8 ps below release 1.1's, which the specification does not allow, so the next
+  build must recover them. Tile run 15 is not a run of record.
 - The die with spares has been built only through its clock tree, on release 1.1's tile views
   (die run 20: setup +8.7 ps, hold +10.0 ps, 24 spare flops on `clk`).
 - No run of record of either level with spares, and so no before-and-after table against release
@@ -157,10 +160,12 @@ Release 1.1 (`258fdbb`) passes every sign-off check at both levels in its run of
   the second session no longer streams a GDS that the third replaces. Run again at `7a1eb82` on
   a copy of die run 18's finish stage, the ECO gave the same netlist, DEF and GDS (die run 18r,
   `runs/die-18r-eco-steps.rst`); sign-off was not run again on it.
-- On a new machine, `make signoff` from an empty build folder at `9e32e20` rebuilt the tile to
-  the same signed-off figures (tile run 12, `runs/tile-12-rebuild.rst`: SIGNOFF PASS, 27 checks,
-  `runs/signoff.csv` unchanged, every tile check passing). The die's build in that run was
-  stopped in routing, so the die has not been rebuilt at the head of `main`.
+- On a new machine, `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at
+  `f1c5216` (the release 1.1 design with later changes to CI, the ECO scripts' form and the
+  records) rebuilt both levels to the same signed-off figures: tile run 13 and die run 19, 15 steps
+  passed, 0 failed, SIGNOFF PASS at both levels (die setup +19.3 ps, hold +4.8 ps), `runs/signoff.csv`
+  unchanged, 4 h 52 min beside other runs (`runs/die-19-flat-shift.rst`). Tile run 12 had done the
+  same for the tile at `9e32e20`.
 - The global router's `-resistance_aware` option took the die's setup at global route from
   -45.7 to +8.7 ps in trial 16c; it has not been run through detailed routing.
 - The tile's views read 27 to 33 ps better than flat timing in setup on the outputs, since one
