@@ -80,3 +80,4 @@ die-19,rast_top,eco,,,,,,,,,make signoff at f1c5216: die build 20:47 to 23:47 wi
 tile-14,rast_tile,signoff,23.7,0,8.7,0,0,4047.8,27572,51.8,first tile with spares (20 groups; 4 threads; not a run of record); SIGNOFF FAIL on slew only: 20 pins of one BUFx10 on 109 pins at 328.6 ps against 320 ps; spare scan (4549 flops) and floorplan checks pass
 die-20,rast_top,cts,8.7,0,10.0,,,,,,die with 12 spare groups through its clock tree on tile run 13's views (4 threads); 1946 flops with 24 spare flops on clk; spare check passes after gplace place and cts
 metal-eco-01,rast_tile,eco,22.9,0,8.0,0,0,,,,metal-only trial on a development copy of tile run 13's build with two stand-in inverters: 3 nets routed with all other nets held; second route after the router's checker found one M3 corner spacing; signoff frozen equiv timing routing drc lvs pass; nets_rerouted 3
+tile-15,rast_tile,signoff,21.3,0,7.2,0,0,3998.4,27588,51.2,tile with spares and fanout limited to 64 for repair (8 threads; not a run of record); no slew or capacitance over a limit (worst 303.3 ps); 27 checks pass; electrical failed only on tile run 14's stale pending row (now removed); setup and hold 1.6 and 0.8 ps below release 1.1

@@ -60,8 +60,22 @@ extraction no pin exceeds its slew limit (``report_check_types -max_slew
 -violators`` prints nothing at SS). The spare check, the floorplan check
 (51.2% over the L) and the scan check pass.
 
-Setup and hold on the flow's extraction are 1.6 ps and 0.8 ps below release
-1.1's (+22.9 ps and +8.0 ps), so this tile gives some margin away to the
-spares. The specification asks for none, and the next build must recover it.
+The tile's sign-off ran with tile run 14's row for slew still in the pending
+list. Every slew and capacitance item passed (worst slew at SS 303.3 ps, at a
+row gate's SE pin), and the only failure was that row itself, which is now
+removed::
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/slew/*: nothing fails under the pending row rast_tile:electrical:slew/*: remove the row
+   figures: ... cell_area_um2=3998.4 power_mw=20.347 setup_slack_ns=0.021303 hold_slack_ns=0.007187
+   SIGNOFF FAIL rast_tile (not signed off): 27 passed; failed: electrical
+
+The other 27 checks passed, equivalence, structure, DRC, LVS, timing, the
+drop (0.320%) and the gate-level runs among them, with no entry for the
+spares. The sign-off was not run again without the row.
+
+Setup and hold, in sign-off as on the flow's extraction, are 1.6 ps and
+0.8 ps below release 1.1's (+22.9 ps and +8.0 ps), so this tile gives some
+margin away to the spares. The specification asks for none, and the next build must recover it.
 
 .. image:: tile-15-spares.png

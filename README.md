@@ -129,11 +129,13 @@ Release 1.2 (spare cells and metal-only changes) is open:
   the L with setup +23.7 ps and hold +8.7 ps, and its spare, scan and floorplan checks passed. Its
   sign-off failed on slew only: 20 pins of one BUFx10 that drives 109 pins along the figure edge
   reach 328.6 ps at SS against 320 ps (`runs/tile-14-spares.rst`). The tile's flow constraints
-  now limit fanout to 64 for repair. Tile run 15, built so on 8 threads (`runs/tile-15-fanout.rst`),
-  routed at 51.2% over the L with the spares and no slew over its limit, and its spare, scan and
-  floorplan checks pass; its setup and hold on the flow's extraction, +21.3 ps and +7.2 ps, are
-  1.6 ps and 0.8 ps below release 1.1's, which the specification does not allow, so the next
-  build must recover them. Tile run 15 is not a run of record.
+  now limit fanout to 64 for repair.
+- Tile run 15, built so on 8 threads (`runs/tile-15-fanout.rst`, not a run of record), routed at
+  51.2% over the L with the spares and no slew over its limit. Its spare, scan and floorplan
+  checks pass, and its sign-off passed every check but tile run 14's pending row for slew, which
+  found nothing left under it and is removed. Its setup and hold, +21.3 ps and +7.2 ps, are 1.6 ps
+  and 0.8 ps below release 1.1's, and release 1.2 may give no margin away to the spares, so the
+  next build must recover them.
 - The die with spares has been built only through its clock tree, on release 1.1's tile views
   (die run 20: setup +8.7 ps, hold +10.0 ps, 24 spare flops on `clk`).
 - No run of record of either level with spares, and so no before-and-after table against release
