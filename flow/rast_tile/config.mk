@@ -34,8 +34,11 @@ SETUP_SLACK_TARGET_PS = -45
 REPAIR_DESIGN_ARGS =
 
 # Timing repair margins
-SETUP_MARGIN_PS = 10
-HOLD_MARGIN_PS = 10
+# Repair meets its margins on the global-route estimate; sign-off then read setup 11 ps better and
+# hold 3 ps worse (tile run 15). At 10 ps each, the tile with its spares signed off 1.6 ps of setup
+# and 0.8 ps of hold below release 1.1, so both margins stand 2 to 3 ps higher.
+SETUP_MARGIN_PS = 13
+HOLD_MARGIN_PS = 12
 
 # Planned peak power for the grid estimate, in mW
 IR_POWER_MW = 30
