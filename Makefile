@@ -192,8 +192,9 @@ handoff:
 	$(PYTHON) scripts/handoff_manifest.py --top $(HANDOFF_TOP) --out $(HANDOFF)
 
 # Metal-only change: make metal-eco ECO=NAME applies eco/NAME/change.tcl to the signed-off database
-# of the level that eco/NAME/eco.mk names, routes only the changed nets, and writes the finished
-# views into build/eco/NAME/. RTL patches in eco/NAME/ go to a copy of rtl/ there, with design files
+# of the level that eco/NAME/eco.mk names, routes only the changed nets, writes the finished
+# views into build/eco/NAME/ and checks the spare groups there, with the change's used spares
+# (6_spares_used.txt) freed from their ties. RTL patches in eco/NAME/ go to a copy of rtl/ there, with design files
 # that name the copy and its synthesis for the equivalence check. make metal-eco-flat-timing ECO=NAME
 # times the die flat with the change. After a tile change, make metal-eco-die ECO=NAME streams the
 # die's GDS again with the changed tile.
@@ -220,6 +221,10 @@ metal-eco-level:
 	  $(ECO_OPENROAD) $(FLOW_DIR)/lib/metal_eco.tcl >$(ECO_DIR)/logs/metal_eco.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/metal_eco.log; exit 1; }; \
 	grep -E '^(metal_eco|metal_eco_route|timing):' $(ECO_DIR)/logs/metal_eco.log; \
+	openroad -python -no_splash -exit scripts/check_spares.py --groups $(SPARE_GROUPS) \
+	  --used $(ECO_DIR)/6_spares_used.txt $(ECO_DIR)/6_final.odb >$(ECO_DIR)/logs/check_spares.log 2>&1 \
+	  || { cat $(ECO_DIR)/logs/check_spares.log; exit 1; }; \
+	grep '^check' $(ECO_DIR)/logs/check_spares.log; \
 	if [ -f $(FLOW_DIR)/$(BLOCK)/abstract.tcl ]; then \
 	  mkdir -p $(ECO_DIR)/views; \
 	  BUILD_DIR=$(ECO_DIR) THREADS=4 $(ECO_OPENROAD) $(FLOW_DIR)/$(BLOCK)/abstract.tcl >$(ECO_DIR)/logs/views_abstract.log 2>&1 \

@@ -132,6 +132,8 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--fault", choices=("delete", "gate"))
+    parser.add_argument("--used", type=pathlib.Path,
+                        help="list of spare cells that a metal-only change has put to use, one a line")
     arguments = parser.parse_args()
 
     print(f"check_spares: reading {arguments.database}")
@@ -143,6 +145,15 @@ def main():
     kinds = group_kinds()
     if arguments.fault:
         inject(block, arguments.fault)
+
+    # A change's used spares keep their group, master and site, but leave their ties
+    used = set()
+    if arguments.used is not None:
+        used = set(arguments.used.read_text().split())
+        for name in sorted(used):
+            if not re.match(r"^spare_g\d+_\w+$", name) or block.findInst(name) is None:
+                raise SystemExit(f"check_spares: {name} in {arguments.used} is no spare cell")
+        print(f"check_spares: {len(used)} cells in use by the change: {' '.join(sorted(used))}")
 
     # Gather the groups
     groups = {}
@@ -204,7 +215,7 @@ def main():
             if output.getNet() is not None:
                 ties[output.getNet().getId()] = output.getNet()
         for suffix, inst in members.items():
-            if suffix in ("tiehi", "tielo"):
+            if suffix in ("tiehi", "tielo") or inst.getName() in used:
                 continue
             flop = inst.getMaster().getName().startswith("SDFH")
             for iterm in inst.getITerms():
@@ -230,7 +241,8 @@ def main():
                         open_outputs.append(f"{inst.getName()}/{pin} drives {len(other_terms) + len(ports)} pins")
         for net in ties.values():
             for iterm in net.getITerms():
-                if not iterm.isOutputSignal() and not iterm.getInst().getName().startswith(f"spare_g{index:02d}_"):
+                if not iterm.isOutputSignal() and not iterm.getInst().getName().startswith(f"spare_g{index:02d}_") \
+                        and iterm.getInst().getName() not in used:
                     open_outputs.append(f"tie net {net.getName()} reaches {iterm.getInst().getName()}")
             if net.getBTerms():
                 open_outputs.append(f"tie net {net.getName()} reaches a port")

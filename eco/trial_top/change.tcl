@@ -1,26 +1,6 @@
 # Trial change in the die
 
 # One net in the spine passes through two spare inverters, which restore its polarity, so the
-# function is unchanged.
-
-# Spare group beside the spine, to be set on the spare base
-set group g03
-
-# Pick the sink: the flop data pin nearest to the group with 100 ps of setup slack
-set sink [trial_sink spare_${group}_inv0 100]
-set net [get_nets -of_objects [get_pins $sink]]
-set tie [get_nets -of_objects [get_pins spare_${group}_inv0/A]]
-
-# Free the spare inputs from the group's tie net
-disconnect_pin $tie spare_${group}_inv0/A
-disconnect_pin $tie spare_${group}_inv1/A
-
-# Pass the net through the pair
-disconnect_pin $net $sink
-connect_pin $net spare_${group}_inv0/A
-create_net eco_trial_top_inverted
-connect_pin eco_trial_top_inverted spare_${group}_inv0/Y
-connect_pin eco_trial_top_inverted spare_${group}_inv1/A
-create_net eco_trial_top_restored
-connect_pin eco_trial_top_restored spare_${group}_inv1/Y
-connect_pin eco_trial_top_restored $sink
+# function is unchanged. The sink is the data pin of the spine register nearest to group g03,
+# beside the reset register of u_tile3, with 100 ps of setup slack.
+trial_inverter_pair g03 100 {u_figure_spine.* tile_fig_data*} eco_trial_top

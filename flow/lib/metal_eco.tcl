@@ -55,16 +55,24 @@ proc pin_slacks {pin} {
   return $slacks
 }
 
-# Trial sink: the flop data pin nearest a spare with the margin of setup slack
-proc trial_sink {spare margin_ps} {
+# Trial sink: the flop data pin nearest a spare, on a register whose name matches one of the
+# patterns, with the margin of setup slack
+proc trial_sink {spare margin_ps patterns} {
   lassign [[$::block findInst $spare] getLocation] spare_x spare_y
   set candidates {}
   foreach inst [$::block getInsts] {
+    set name [$inst getName]
     set data [$inst findITerm D]
-    if {[[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]]
-        && $data ne "NULL" && [$data getNet] ne "NULL"} {
-      lassign [$inst getLocation] x y
-      lappend candidates [list [expr {abs($x - $spare_x) + abs($y - $spare_y)}] [$inst getName]/D]
+    if {![[$inst getMaster] isSequential] || [string match spare_* $name]
+        || $data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lassign [$inst getLocation] x y
+        lappend candidates [list [expr {abs($x - $spare_x) + abs($y - $spare_y)}] $name/D]
+        break
+      }
     }
   }
   foreach candidate [lsort -integer -index 0 $candidates] {
@@ -74,7 +82,48 @@ proc trial_sink {spare margin_ps} {
       return $pin
     }
   }
-  error "metal_eco: no flop data pin with $margin_ps ps of setup slack"
+  error "metal_eco: no data pin of $patterns with $margin_ps ps of setup slack"
+}
+
+# Trial change: pass the net into the trial sink through the group's two spare inverters, which
+# restore its polarity, so the function is unchanged. The new nets take the prefix's name.
+proc trial_inverter_pair {group margin_ps patterns prefix} {
+  set sink [trial_sink spare_${group}_inv0 $margin_ps $patterns]
+  set net [get_nets -of_objects [get_pins $sink]]
+  set tie [get_nets -of_objects [get_pins spare_${group}_inv0/A]]
+  puts "metal_eco: trial sink $sink on [get_full_name $net], through spare_${group}_inv0 and inv1"
+
+  # Free the spare inputs from the group's tie net
+  disconnect_pin $tie spare_${group}_inv0/A
+  disconnect_pin $tie spare_${group}_inv1/A
+
+  # Pass the net through the pair
+  disconnect_pin $net $sink
+  connect_pin $net spare_${group}_inv0/A
+  create_net ${prefix}_inverted
+  connect_pin ${prefix}_inverted spare_${group}_inv0/Y
+  connect_pin ${prefix}_inverted spare_${group}_inv1/A
+  create_net ${prefix}_restored
+  connect_pin ${prefix}_restored spare_${group}_inv1/Y
+  connect_pin ${prefix}_restored $sink
+}
+
+# Keys of two dictionaries that were added, removed or changed, as {key how}
+proc dict_changes {before after} {
+  set changes {}
+  dict for {key value} $after {
+    if {![dict exists $before $key]} {
+      lappend changes [list $key added]
+    } elseif {[dict get $before $key] ne $value} {
+      lappend changes [list $key changed]
+    }
+  }
+  dict for {key value} $before {
+    if {![dict exists $after $key]} {
+      lappend changes [list $key removed]
+    }
+  }
+  return $changes
 }
 
 # Make a net of exactly this name for a change. The tool's make_net appends a number to the name.
@@ -106,6 +155,16 @@ set touched [lsort -unique [lmap pin $named_pins {
   if {[string match spare_* $pin]} continue
   set pin
 }]]
+
+# Note the spares that the change puts to use, for the spare check of the changed level
+set used [lsort -unique [lmap pin $named_pins {
+  if {![string match spare_* $pin]} continue
+  file dirname $pin
+}]]
+set file [open $build/6_spares_used.txt w]
+puts $file [join $used "\n"]
+close $file
+puts "metal_eco: spares used: $used"
 
 # Note slack, cells and nets
 set slacks_before {}
@@ -140,18 +199,7 @@ foreach pin [lsort -unique $named_pins] {
 source $change
 
 # Allow reconnections only
-set cells_after [cell_notes]
-set moved {}
-dict for {name note} $cells_before {
-  if {![dict exists $cells_after $name] || [dict get $cells_after $name] ne $note} {
-    lappend moved $name
-  }
-}
-dict for {name note} $cells_after {
-  if {![dict exists $cells_before $name]} {
-    lappend moved $name
-  }
-}
+set moved [lmap item [dict_changes $cells_before [cell_notes]] {lindex $item 0}]
 if {[llength $moved] > 0} {
   error "metal_eco: the change adds, removes, moves or resizes cells: [lrange $moved 0 9]"
 }
@@ -159,14 +207,12 @@ if {[llength $moved] > 0} {
 # Find the changed nets
 set nets_after [net_notes]
 set changed {}
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    lappend changed $name
-  }
-}
-dict for {name pins} $nets_before {
-  if {![dict exists $nets_after $name]} {
+foreach item [dict_changes $nets_before $nets_after] {
+  lassign $item name how
+  if {$how eq "removed"} {
     puts "metal_eco: net $name removed"
+  } else {
+    lappend changed $name
   }
 }
 foreach name $changed {
