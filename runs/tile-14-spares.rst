@@ -114,7 +114,8 @@ spare flops). The scan stitch put every die chain's top segment at 121 or
 122 flops. The die was not routed with spares in this session.
 
 The finished tile with its groups marked (M1 and M2 dimmed; drawn by
-``scripts/spares_png.py``):
+``scripts/spares_png.py``, since merged into ``scripts/layout_png.py``,
+which marks the groups when given the DEF as ``-rd def=``):
 
 .. image:: tile-14-spares.png
 
