@@ -494,6 +494,19 @@ marked ``dont_touch`` in the databases. A fix releases the cells and nets
 that it uses, moves their inputs from the tie nets to the nets of the fix,
 connects their outputs, and routes only the changed nets.
 
+A fix is a file of netlist edits, ``eco/NAME/change.tcl``, applied by ``make
+metal-eco ECO=NAME`` to the signed-off finished database of the level named in
+``eco/NAME/eco.mk``. The stage refuses a change that adds, removes, moves or
+resizes a cell, routes the changed nets with every other net held as it is,
+and compares the DEF and the GDS with the signed-off ones. It lists the
+spare cells that the change uses in ``build/eco/NAME/6_spares_used.txt``, and
+the spare check of the changed level frees only those from their ties; every
+other group must still be whole, tied and open. Each change is signed off by
+its own configuration, ``signoff/eco_NAME.toml``, whose ``[frozen]`` table
+keeps the base layers, pins, outline and clock tree of the signed-off
+database. A tile change is followed by the die's change configuration,
+which takes the patched tile RTL with the new tile GDS and views.
+
 
 Known limits
 ============
