@@ -1,12 +1,20 @@
 # Layout picture, with the spare groups marked when a DEF is given
 
+# With a box (x1 y1 x2 y2 in um) the picture shows that region only, and with a base GDS as well,
+# every metal and via shape inside the box that differs from the base is outlined, which shows the
+# wires of a metal-only change.
+
 import re
 
 import pya
 
-# Read gds, out, width and, to mark the spare groups, def from klayout -rd
+# Read gds, out, width, def, box and base from klayout -rd
 width_px = int(width) if "width" in globals() else 1200
 def_path = globals().get("def")
+zoom = [float(value) for value in globals()["box"].split()] if "box" in globals() else None
+base_path = globals().get("base")
+if base_path and not zoom:
+    raise SystemExit("layout_png: a base GDS needs a box")
 
 # Find each spare group's cells in the DEF
 groups = {}
@@ -23,7 +31,7 @@ if def_path:
 view = pya.LayoutView()
 view.load_layout(gds, False)
 view.max_hier()
-box = view.cellview(0).cell.dbbox()
+box = pya.DBox(*zoom) if zoom else view.cellview(0).cell.dbbox()
 height_px = max(200, int(width_px * box.height() / box.width()))
 
 # Show M1 to M6 only, or M1 and M2 dimmed under the marks
@@ -66,6 +74,30 @@ for name, places in sorted(groups.items()):
     marker.line_width = 3
     marker.dither_pattern = 1
     markers.append(marker)
+# Outline the metal and via shapes in the box that differ from the base
+changed = 0
+if base_path:
+    layout = view.cellview(0).layout()
+    base = pya.Layout()
+    base.read(base_path)
+    search = box.to_itype(layout.dbu)
+    for number in (19, 21, 20, 25, 30, 35, 40, 45, 50, 55, 60):
+        new_layer = layout.find_layer(number, 0)
+        old_layer = base.find_layer(number, 0)
+        new_shapes = pya.Region(layout.top_cell().begin_shapes_rec_overlapping(new_layer, search)) \
+            if new_layer is not None else pya.Region()
+        old_shapes = pya.Region(base.top_cell().begin_shapes_rec_overlapping(old_layer, search)) \
+            if old_layer is not None else pya.Region()
+        for polygon in ((new_shapes ^ old_shapes) & pya.Region(search)).each():
+            marker = pya.Marker(view)
+            marker.set(pya.DPolygon(polygon).transformed(pya.DCplxTrans(layout.dbu)))
+            marker.color = 0xffffff
+            marker.frame_color = 0xffffff
+            marker.line_width = 2
+            marker.dither_pattern = 1
+            markers.append(marker)
+            changed += 1
 view.zoom_box(box)
 view.save_image(out, width_px, height_px)
-print(f"layout_png: wrote {out} ({width_px} x {height_px} px) with {len(groups)} spare groups marked from {gds}")
+print(f"layout_png: wrote {out} ({width_px} x {height_px} px) with {len(groups)} spare groups marked"
+      f"{f' and {changed} changed shapes outlined' if base_path else ''} from {gds}")
