@@ -4,7 +4,8 @@ Metal-only change 01: the routing method on development bases
 The metal-only stage (``make metal-eco ECO=NAME``) was developed on a copy of
 the finished tile of a fresh build at ``f1c5216`` (setup +22.9 ps, hold
 +8.0 ps, as tile run 12). That tile has no spare cells yet, so
-``scripts/metal_eco_dev_spares.tcl`` put two ``INVx1_ASAP7_75t_L``
+``scripts/metal_eco_dev_spares.tcl`` (removed once the trials ran on
+a base with spares, ``runs/metal-eco-02.rst``; it remains in the history) put two ``INVx1_ASAP7_75t_L``
 (``spare_g03_inv0`` and ``spare_g03_inv1``) in place of the two ``DECAPx1``
 cells nearest the centroid of the 2,146 window and mask flops, at (80.1,
 35.8) um, with both inputs on one undriven net in place of the group's tie net.
