@@ -6,6 +6,38 @@ estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports
+
+# Where the block sets it, give each data input one small buffer of its own and hold it with the
+# net from the port, so that the timing view offers the parent that buffer's pin capacitance.
+# Under a fanout limit, global placement's repair drove the reset and scan enable ports into
+# buffer trees, which buffer_ports then skips, and the tile's views gave rst_n 10.8 fF and scan_en
+# 2.3 fF in place of about 1 fF (tile run 16).
+if {$::env(HOLD_INPUT_BUFFERS)} {
+  set block [ord::get_db_block]
+  set added 0
+  set index 0
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1 || ![string match input* [[[lindex $loads 0] getInst] getName]]} {
+      lassign [$bterm getFirstPinLocation] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $::env(HOLD_INPUT_BUFFER_CELL) -net [[$bterm getNet] getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name input_held$index
+      incr added
+      incr index
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      error "place: input $name drives [llength $loads] pins after its buffer"
+    }
+    $net setDoNotTouch 1
+    [[lindex $loads 0] getInst] setDoNotTouch 1
+  }
+  puts "place: [llength [all_inputs -no_clocks]] input buffers and their port nets held, $added of them added after buffer_ports"
+}
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 
 # Legalise, and join new cells to the supplies

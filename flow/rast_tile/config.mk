@@ -30,6 +30,8 @@ SPARE_GROUPS = 20
 # Placement: the worst setup slack with ideal clocks may be no worse than the target
 # Repair keeps the tool's slew and capacitance limits without margin.
 PLACE_DENSITY = 0.60
+HOLD_INPUT_BUFFERS = 1
+HOLD_INPUT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 SETUP_SLACK_TARGET_PS = -45
 REPAIR_DESIGN_ARGS =
 
