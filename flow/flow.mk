@@ -69,6 +69,7 @@ export VT_LIST RTL_FILES FLOW_SDC SYNTH_BLACKBOXES DONT_USE_CELLS SYNTH_FLAT SYN
 export CLOCK_PERIOD_PS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY
 export SETUP_SLACK_TARGET_PS SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_DESIGN_ARGS VIEWS_FROM VIEW_INPUT_SLEW_PS
 export HOLD_INPUT_BUFFERS ?= 0
+export VIEW_INPUT_CAP_FF
 export HOLD_INPUT_BUFFER_CELL ?= BUFx2_ASAP7_75t_L
 
 # Run tools, each with its log in build/BLOCK/logs, whose tail is shown on failure
@@ -108,7 +109,7 @@ FINISH_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl finish.tcl report.tcl) \
   $(wildcard $(addprefix $(FLOW_DIR)/$(BLOCK)/,gds.tcl gds.py)) $(SDC_FILES) $(MACRO_VIEWS)
 FINISH_SETTINGS := $(KIT_SETTINGS) VT_LIST
 VIEWS_INPUTS := $(addprefix $(FLOW_DIR)/lib/,kit.tcl views.tcl) $(wildcard $(FLOW_DIR)/$(BLOCK)/abstract.tcl) $(SDC_FILES)
-VIEWS_SETTINGS := $(KIT_SETTINGS) VIEWS_FROM VIEW_INPUT_SLEW_PS
+VIEWS_SETTINGS := $(KIT_SETTINGS) VIEWS_FROM VIEW_INPUT_SLEW_PS VIEW_INPUT_CAP_FF
 
 .PHONY: synth floorplan gplace place cts route finish views eco checks check-floorplan check-spares ci-tile ir-estimate run-tcl FORCE
 synth: $(BUILD_DIR)/1_synth.v

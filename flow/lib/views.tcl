@@ -90,7 +90,12 @@ set delay ""
 set kind ""
 set limited 0
 set derated_checks 0
+set heavy {}
 foreach line [split $text "\n"] {
+  if {[regexp {^\s*capacitance : ([-0-9.eE]+);} $line -> capacitance] && [dict exists $data_inputs $pin]
+      && $capacitance > $::env(VIEW_INPUT_CAP_FF)} {
+    lappend heavy "$pin $capacitance fF"
+  }
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
     set pin $name
   } elseif {[regexp {^\s*bus\(} $line]} {
@@ -126,6 +131,12 @@ puts "views: max_transition of $limit ps on $limited data inputs"
 puts "views: derates added to $derated_checks check and clock-to-output tables"
 set worst [lindex [lsort -real -decreasing [concat {*}[lmap {port delays} $derate_ps {dict values $delays}]]] 0]
 puts [format "views: the derates add up to %.1f ps" $worst]
+
+# Fail on a data input whose pin loads its parent's driver more than one small input buffer would
+if {[llength $heavy] > 0} {
+  error "views: [llength $heavy] data inputs over $::env(VIEW_INPUT_CAP_FF) fF: [join $heavy {, }]"
+}
+puts "views: every data input within $::env(VIEW_INPUT_CAP_FF) fF"
 
 file rename -force $partial $build/views/${design}_$corner.lib
 puts "views: wrote $build/views/${design}_$corner.lib"

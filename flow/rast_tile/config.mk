@@ -50,3 +50,6 @@ IR_POWER_MW = 30
 # with and without the constraints' 9 fF of notch wire, so they rest on the bare driver's edge.
 VIEWS_FROM = 6_final
 VIEW_INPUT_SLEW_PS = 40
+# Each data input's pin capacitance in the views, at most; release 1.1's largest was 1.19 fF (rst_n
+# at the fast corner, behind a BUFx4f), and tile run 16's rst_n 11.3 fF
+VIEW_INPUT_CAP_FF = 1.5
