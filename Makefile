@@ -83,8 +83,8 @@ $(CI_DIR)/%:
 $(CI_DIR)/signoff-early-tile: $(CI_DIR)/ci-tile
 
 # Full sign-off from a clean checkout: both levels to GDS, then signoff at each level and the own
-# checks, side by side where their inputs allow. Every step runs, each into its log in
-# build/signoff_steps/, and the last line counts them.
+# checks, side by side where their inputs allow. Every step runs once the steps it needs have
+# passed, each into its log in build/signoff_steps/, and the last line counts them.
 SIGNOFF_STEPS := build-tile build-top signoff-tile signoff-top check-scan-tile check-scan-top check-xprop \
   check-vt-tile check-vt-top check-spares-tile check-spares-top check-floorplan-final check-die-final \
   check-flat-timing check-peak-streams check-flat-ir-tile check-flat-ir
@@ -100,10 +100,17 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# One step: its outcome goes to a file, so that the steps after it still run
+# One step: its outcome goes to a file, so that the steps after it still run. A step whose
+# earlier steps failed does not run and counts as failed, because it would build their targets
+# again from whatever they left (die run 21's sign-off step restarted the die's failed ECO).
 $(STEP_DIR)/%:
 	@echo "signoff: step $* started at $$(date +%H:%M:%S)"
-	@if $(MAKE) --no-print-directory $* >$(STEP_DIR)/$*.log 2>&1; then echo passed >$@; echo "signoff: $* passed"; \
+	@for earlier in $^; do \
+	  if ! grep -qx passed $$earlier; then \
+	    echo "not run: step $$(basename $$earlier) failed" >$(STEP_DIR)/$*.log; echo FAILED >$@; \
+	    echo "signoff: $* FAILED, not run since $$(basename $$earlier) failed"; exit 0; fi; \
+	done; \
+	if $(MAKE) --no-print-directory $* >$(STEP_DIR)/$*.log 2>&1; then echo passed >$@; echo "signoff: $* passed"; \
 	else echo FAILED >$@; echo "signoff: $* FAILED (log $(STEP_DIR)/$*.log)"; fi
 
 # Build the die after the tile, whose views it reads. The tile's steps run while the die is built.

@@ -164,20 +164,22 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp $(BUILD_DIR)/4_cts.odb
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/lib/route.tcl,5_route)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/5_route.odb
+	rm -f $(BUILD_DIR)/6_pre_eco.odb $(BUILD_DIR)/6_eco.done
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/lib/finish.tcl,6_final)
 
 # Repair what sign-off found on the finished database, then write the views again
 # The ECO runs once on each finished database: 6_eco.done marks it, and a new route, finish or
-# ECO script brings it back. The finish stage's database is kept as 6_pre_eco.odb whenever it is
-# newer than the last ECO, and the ECO always starts from that copy, since it writes 6_final.odb.
+# ECO script brings it back. The ECO keeps the finish stage's database as 6_pre_eco.odb and always
+# starts from that copy, since it writes 6_final.odb. Only the finish stage removes the copy: a
+# failed ECO leaves its sessions' 6_final.odb behind, which must never become the next base (die
+# run 21 restarted its ECO from the second session's database so, before this rule).
 # Its second session (eco_write.tcl) applies the changes chosen after the extraction, and a block's
 # eco_resize.tcl then sizes cells on the routed wires and routes only their nets again.
 eco: $(BUILD_DIR)/6_eco.done
 $(BUILD_DIR)/6_eco.done: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/5_route.odb \
     $(addprefix $(FLOW_DIR)/lib/,eco.tcl eco_write.tcl eco_cells.tcl) $(wildcard $(addprefix $(FLOW_DIR)/$(BLOCK)/,eco.tcl eco_resize.tcl tile_inputs.tcl))
 	@test -f $(FLOW_DIR)/$(BLOCK)/eco.tcl || { echo "eco: $(BLOCK) has no eco.tcl"; exit 1; }
-	if [ ! -f $(BUILD_DIR)/6_pre_eco.odb ] || [ $(BUILD_DIR)/6_final.odb -nt $@ ]; then \
-	  cp $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_pre_eco.odb; fi
+	if [ ! -f $(BUILD_DIR)/6_pre_eco.odb ]; then cp $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_pre_eco.odb; fi
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/$(BLOCK)/eco.tcl,6_eco)
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/lib/eco_write.tcl,6_eco_write)
 	if [ -f $(FLOW_DIR)/$(BLOCK)/eco_resize.tcl ]; then \

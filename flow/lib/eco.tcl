@@ -75,27 +75,8 @@ if {[eco_clean]} {
   global_connect
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_eco_congestion.rpt
 
-  # Route in detail. The router can stop on a pin that has lost its access point (DRT-1231): unroute
-  # that pin's net and route again.
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {tee -variable route_log "detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1"} message]
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
-      error $message
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $inst_name]]
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: $inst_name/$pin_name had no access point, [$net getName] unrouted"
-  }
+  # Route in detail, unrouting any net whose pin loses its access point
+  eco_detailed_route $build/reports/6_eco_drc.rpt eco
   fill_rows
 }
 

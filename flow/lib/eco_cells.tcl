@@ -38,6 +38,32 @@ proc eco_legalise_changed {before} {
   return $changed
 }
 
+# Route in detail. The router can stop on a pin that has lost its access point (DRT-1231), on a
+# net that the session did not touch: unroute that pin's net and route again, up to three times.
+# The die's third session stopped so in die run 21, on a D pin of the figure binner.
+proc eco_detailed_route {report tag} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -variable route_log "detailed_route -output_drc $report -verbose 1"} message]
+    if {!$failed} {
+      return
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "$tag: $inst_name/$pin_name had no access point, [$net getName] unrouted"
+  }
+}
+
 # Write the finished netlist, DEF and database
 proc eco_write_finished {} {
   check_placement -verbose

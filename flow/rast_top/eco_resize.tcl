@@ -71,7 +71,7 @@ foreach net [dict values $nets] {
 puts "eco_resize: [llength $changed] cells resized, [dict size $nets] nets routed again"
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $build/reports/6_resize_drc.rpt -verbose 1
+eco_detailed_route $build/reports/6_resize_drc.rpt eco_resize
 fill_rows
 
 # Write the finished views
