@@ -11,7 +11,8 @@ That review worked through the latency table, a one-cycle reset pulse in
 mid-traffic, an access in the first cycle after reset and the reset depth of
 every unit, cycle by cycle. Rows R15 to R19 come from a review of the plan for
 spare cells and metal-only changes of release 1.2, against the signed-off
-flow. The results of the covering tests and runs are recorded in runs/.
+flow, and row R20 from the first attempt at its run of record. The results of
+the covering tests and runs are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +227,11 @@ flow. The results of the covering tests and runs are recorded in runs/.
        finished levels with two stand-in inverters, each trial routed its 3
        nets and left every other net, cell and pin as in the base, and the
        tile's change passed ``frozen``, ``equiv``, timing, routing, DRC and
-       LVS (``runs/metal-eco-01.rst``). Not yet run on the bases with spares.
+       LVS (``runs/metal-eco-01.rst``). On tile run 16, a tile with spares,
+       the tile's trial routed its 4 nets with every other net, cell and pin
+       as in the base, and its full sign-off passed (``frozen`` 0 changes,
+       ``nets_rerouted`` 4; ``runs/metal-eco-02.rst``). The die's trial has
+       not run on a die with spares.
    * - R17
      - A full group takes about 2.0 um2, so thirty groups take 59 um2, 0.75
        points of utilization over the L, which the frozen outline cannot hold
@@ -261,3 +266,19 @@ flow. The results of the covering tests and runs are recorded in runs/.
        it. On a stand-in change with a comment-only patch it read the patched
        copy (``design``) and the changed tile's views and GDS (``macros``),
        and ``levels`` failed for want of the tile change's own sign-off.
+   * - R20
+     - Under the tile's fanout limit of 64, global placement's repair drives
+       the ``rst_n`` port straight into a ``BUFx24`` and a ``BUFx2``, and
+       ``scan_en`` into a ``BUFx16f``; ``buffer_ports`` skips a port that
+       drives only buffers. The views then give ``rst_n`` 10.8 fF in place of
+       1.0 fF, the die strings its ``rst_n`` nets through repeaters that
+       cannot stand in the notch, and the die misses the views' 40 ps edge
+       (75 to 100 ps) and setup (-21.3 ps) at ``rst_n`` (die run 21).
+     - high
+     - The tile's placement gives every data input one ``BUFx2`` of its own
+       and holds it with the port's net, and the views fail on a data input
+       over 1.5 fF.
+     - The views' capacitance check, which fails on tile run 16's finished
+       tile (``rst_n`` 11.3 fF, ``scan_en`` 2.7 fF at FF); the placed tile
+       with the fix has each input on one held ``BUFx2``. A tile and die
+       built with the fix have not run through sign-off yet.

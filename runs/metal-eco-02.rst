@@ -1,15 +1,18 @@
-Metal-only change 02: the trials on the run of record's spare bases
-====================================================================
+Metal-only change 02: the tile's trial on tile run 16
+=====================================================
 
 The tile's trial change ran with ``make metal-eco`` on the finished database
-of the release 1.2 run of record's tile (tile run 16, commit ``9eaddde``), in
+of tile run 16, the tile of the first attempt at a release 1.2 run of record (commit
+``9eaddde``, signed off at both the tile's default and release bars), in
 a checkout of ``a9a60d6`` whose ``build/rast_tile`` was that run's folder and
 whose ``build/eco`` was a folder of its own. The stage and the trial change
 at that commit are those of later commits. The change passes one net through
 the two spare inverters of group ``g03``, which restore its polarity, so the
 function is unchanged. The stage ran on 4 threads beside the die's build and
-the tile's sign-off. The die's trial waits for the die's finished database of
-the same run.
+the tile's sign-off. The die's trial (``eco/trial_top``) did not run: the die
+of the same run has no finished database (die run 21 stopped in its ECO,
+``runs/die-21-run-of-record.rst``), and the run is not a run of record, so
+neither trial is a trial of record yet.
 
 The tile: ``eco/trial_tile``
 ----------------------------
@@ -111,3 +114,32 @@ metal and via shape that differs from the base outlined in white (drawn by
 ``-rd base=``):
 
 .. image:: metal-eco-02-tile.png
+
+Held-wire routing for the die ECO's third session
+-------------------------------------------------
+
+The third session sizes the drivers of the tile inputs still over 36 ps on
+the routed wires and routes only their nets again, but with the detailed
+router over the whole die, which took 54 minutes for 42 nets in die run 18
+and stopped on an untouched net's pin (DRT-1231) in die run 21. The held-wire
+route of this stage routed the tile's 4 nets with 27,381 others held in 88 s,
+and on the die's development copy 3 nets with 11,536 others held in 190 to
+219 s for the whole stage (``runs/metal-eco-01.rst``). Since the held nets
+are special wiring, the router does not visit their pins, so an untouched
+net cannot stop it. That session could therefore use the method for its
+routing, with two conditions that this stage does not meet as it stands: a
+resized driver that legalisation moves must count among the changed cells,
+and its old and new nets are the changed nets; and a changed net that finds
+no way through the held wires makes the session fail rather than move a
+neighbour. This was not tried; changing that session is not part of
+release 1.2.
+
+Not run
+-------
+
+- The die's trial ``eco/trial_top`` on a die with spares, and with it
+  ``signoff/eco_trial_top.toml``.
+- ``make metal-eco-flat-timing ECO=trial_tile``, since there is no finished
+  die with spares to time the changed tile in.
+- The die's configuration for a tile change (``signoff/eco_tile_change_top.toml``),
+  which waits for the first functional change.

@@ -81,3 +81,6 @@ tile-14,rast_tile,signoff,23.7,0,8.7,0,0,4047.8,27572,51.8,first tile with spare
 die-20,rast_top,cts,8.7,0,10.0,,,,,,die with 12 spare groups through its clock tree on tile run 13's views (4 threads); 1946 flops with 24 spare flops on clk; spare check passes after gplace place and cts
 metal-eco-01,rast_tile,eco,22.9,0,8.0,0,0,,,,metal-only trial on a development copy of tile run 13's build with two stand-in inverters: 3 nets routed with all other nets held; second route after the router's checker found one M3 corner spacing; signoff frozen equiv timing routing drc lvs pass; nets_rerouted 3
 tile-15,rast_tile,signoff,21.3,0,7.2,0,0,3998.4,27588,51.2,tile with spares and fanout limited to 64 for repair (8 threads; not a run of record); no slew or capacitance over a limit (worst 303.3 ps); 27 checks pass; electrical failed only on tile run 14's stale pending row (now removed); setup and hold 1.6 and 0.8 ps below release 1.1
+tile-16,rast_tile,signoff,27.9,0,9.4,0,0,4022.6,27913,51.5,first attempt at the release 1.2 run of record (make signoff at 9eaddde; repair margins 13 and 12 ps); SIGNOFF PASS 27 checks and 28 with --release; spare scan floorplan Vt peak-stream (23.58 mW) and drop checks pass; views give rst_n 10.8 fF and scan_en 2.3 fF
+die-21,rast_top,eco,-21.3,-21.3,5.9,,,,,,first attempt at the release 1.2 run of record at 9eaddde: die with spares on tile run 16's views; rst_n of 6 tiles at 75 to 85 ps before the ECO; first ECO session setup -21.3 ps at u_tile2/rst_n; third session stopped with DRT-1231 on an untouched pin; not signed off
+metal-eco-02,rast_tile,eco,27.8,0,9.4,0,0,4022.6,,51.5,tile trial eco/trial_tile on tile run 16 (a tile with spares): 4 nets routed with all other nets held in 495 s; SIGNOFF PASS 28 checks with frozen 0 changes and nets_rerouted 4; the die's trial not run
