@@ -77,7 +77,7 @@ passed on the same build as well (28 checks, on 3 jobs beside the die).
      - 45 min
 
 The higher margins gave back the 1.6 ps of setup and 0.8 ps of hold that
-tile run 15 had lost and 5.0 ps and 1.4 ps more, for 316 more hold buffers
+tile run 15 had lost and 5.0 ps and 1.4 ps more, for 358 more hold buffers than release 1.1
 and 0.3 points of utilization, within the 52%.
 
 The die

@@ -29,12 +29,19 @@ die 29), the project's own checks passed, and `signoff/pending` holds no row. `s
   times the peak) pass. Its netlist and DEF are the same files as those of die run 17b, which
   applied the ECO's third session by hand.
 
-Release 1.2 is in progress at the head of `main` and is not signed off. It puts spare cells into
-both levels' base layers (20 groups in the tile, 12 in the top; specification, section Spare
-cells) and adds a metal-only change stage (`make metal-eco`). Neither level has been built to a
-signed-off finish with spares yet: the first tile with spares (tile run 14) failed sign-off on
-slew at one net, and the die with spares was taken only through its clock tree (die run 20). The
-figures below remain those of release 1.1 unless a row names another run.
+Release 1.2 is open at the head of `main` and is not signed off. It puts spare cells into both
+levels' base layers (20 groups in the tile, 12 in the top; specification, section Spare cells)
+and adds a metal-only change stage (`make metal-eco`). Its first attempt at a run of record,
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder at `9eaddde` (tile run 16 and
+die run 21, `runs/die-21-run-of-record.rst`), signed off the tile with its spares (SIGNOFF PASS,
+27 checks, and 28 with `--release`; setup +27.9 ps, hold +9.4 ps, 51.5% over the L), and the
+tile's metal-only trial on it passed its own sign-off (`runs/metal-eco-02.rst`). The die of that
+run missed setup (-21.3 ps) and the views' 40 ps edge (75 to 100 ps) at the tiles' `rst_n`, and
+its ECO's third session stopped in the detailed router (DRT-1231), so release 1.2 has no run of
+record. The tile of that run gave `rst_n` 10.8 fF in its views; the flow now holds one small
+buffer at every tile input and fails the views on a heavier input (`c89c439`, `bc03962`, design
+review row R20), and the ECO faults that the failure showed are mended (`644592f`). The figures
+below remain those of release 1.1 unless a row names another run.
 
 The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
 (commits `abcfe4c` and `ba6b7d6`), and the top gained a reset register for each tile and two scan
@@ -79,8 +86,9 @@ whole die); each step's log is printed whole when it ends, and the last line cou
 and failed steps. `.ci/run` took 12 min 41 s on a clean clone of `a20c264` and 10 min 3 s on one
 of `9e32e20` on this machine (8 passed, 0 failed each time), against 24 to 25 minutes with the
 steps one after another. On a clean clone of `9921c14`, with the spares and the flow checks'
-shift endpoints, it took 16 min 53 s beside a die sign-off and a tile build (8 passed, 0 failed).
-The tile's CI step now also runs the spare check, and judges every endpoint in `shift`.
+shift endpoints, it took 16 min 53 s beside a die sign-off and a tile build (8 passed, 0 failed),
+and 15 min 29 s on one of `89f651f` beside a die build (8 passed, 0 failed). The tile's CI step
+also runs the spare check, and judges every endpoint in `shift`.
 
 | Command | What it does |
 |---|---|
@@ -90,7 +98,7 @@ The tile's CI step now also runs the spare check, and judges every endpoint in `
 | `make ci-tile` | the tile through placement with the flow's checks, the floorplan check and the spare check |
 | `make check-spares`, `check-spares-tile`, `check-spares-top` | the spare groups of the placed tile (`BLOCK=`), or of each finished level: every group present and whole in LVT, fixed at its planned site, inputs on its own ties, outputs open, flops on `clk` ahead of every clock gate and in a chain, none in a blockage (the tile's notch); `--fault delete` or `--fault gate` breaks one group to show that it fails |
 | `make eco BLOCK=rast_top` | the die's ECO on its finished database, once for each finished database, always from the finish stage's copy `6_pre_eco.odb`: `flow/rast_top/eco.tcl` (repair, every net routed again), `flow/lib/eco_write.tcl` (the changes that keep every wire), then `flow/rast_top/eco_resize.tcl` (tile input drivers sized on the routed wires, only their nets routed again, and the GDS), with their shared steps in `flow/lib/eco_cells.tcl` |
-| `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI: 4 h 34 min on this machine at `258fdbb` (run of record, tile run 11 and die run 18; both levels to GDS with the die's three ECO sessions in 3 h 44 min) |
+| `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); a step whose earlier steps failed counts as failed and does not run; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI: 4 h 34 min on this machine at `258fdbb` (run of record, tile run 11 and die run 18; both levels to GDS with the die's three ECO sessions in 3 h 44 min) |
 | `make check-scan-tile`, `check-scan-top` | scan shift simulation (Verilator) through every chain of the finished netlist, flop by flop |
 | `make check-xprop` | four-state reset simulation (Icarus) of the RTL and the netlists |
 | `make check-vt-tile`, `check-vt-top` | SLVT share of each level |
@@ -99,7 +107,7 @@ The tile's CI step now also runs the spare check, and judges every endpoint in `
 | `make flat-timing-views` | the same timing with the tile's views in place of its netlist, to compare the slack through each tile's port groups |
 | `make check-peak-streams` | tile power of each legal peak stream from the finished netlist's activity |
 | `make check-flat-ir-tile`, `check-flat-ir` | static drop of the tile alone (against signoff's figure), then of the whole die at 1.25 times the peak power from the bumps, with maps |
-| `make metal-eco ECO=NAME` | a metal-only change: applies `eco/NAME/change.tcl` (netlist edits on spares) to the signed-off database of the level that `eco/NAME/eco.mk` names, routes only the changed nets with every other net held as special wiring, checks that no other net, cell or pin changed, and writes netlist, DEF, SPEF, GDS and, for the tile, views into `build/eco/NAME/`; `signoff/eco_NAME.toml` judges it with a `[frozen]` table (`runs/metal-eco-01.rst`); `metal-eco-flat-timing` and `metal-eco-die` time the die flat with a changed tile and stream the die's GDS with it |
+| `make metal-eco ECO=NAME` | a metal-only change: applies `eco/NAME/change.tcl` (netlist edits on spares) to the signed-off database of the level that `eco/NAME/eco.mk` names, routes only the changed nets with every other net held as special wiring, checks that no other net, cell or pin changed, and writes netlist, DEF, SPEF, GDS and, for the tile, views into `build/eco/NAME/`, and runs the spare check there with the change's used spares (`6_spares_used.txt`) freed from their ties; `signoff/eco_NAME.toml` judges it with a `[frozen]` table (`runs/metal-eco-01.rst`, `runs/metal-eco-02.rst`); `metal-eco-flat-timing` and `metal-eco-die` time the die flat with a changed tile and stream the die's GDS with it |
 | `make handoff` | gathers, without rebuilding, the hand-off in `build/handoff/`: tile LEF and Liberty for each corner, netlists, SPEF, GDS, SDC, the peak streams and drop maps, each level's grid table and picture, the Vt mix, and a manifest with the run that judged each file |
 
 A stage runs again only when the content of its inputs or settings changes. `build/` may be a
@@ -125,27 +133,36 @@ with pytest and docutils. The kit is ASAP7 as installed with OpenROAD-flow-scrip
 
 Release 1.2 (spare cells and metal-only changes) is open:
 
-- Tile run 14, the first tile with spares (4 threads, not a run of record), routed at 51.8% over
-  the L with setup +23.7 ps and hold +8.7 ps, and its spare, scan and floorplan checks passed. Its
-  sign-off failed on slew only: 20 pins of one BUFx10 that drives 109 pins along the figure edge
-  reach 328.6 ps at SS against 320 ps (`runs/tile-14-spares.rst`). The tile's flow constraints
-  now limit fanout to 64 for repair.
-- Tile run 15, built so on 8 threads (`runs/tile-15-fanout.rst`, not a run of record), routed at
-  51.2% over the L with the spares and no slew over its limit. Its spare, scan and floorplan
-  checks pass, and its sign-off passed every check but tile run 14's pending row for slew, which
-  found nothing left under it and is removed. Its setup and hold, +21.3 ps and +7.2 ps, are 1.6 ps
-  and 0.8 ps below release 1.1's, and release 1.2 may give no margin away to the spares, so the
-  next build must recover them.
-- The die with spares has been built only through its clock tree, on release 1.1's tile views
-  (die run 20: setup +8.7 ps, hold +10.0 ps, 24 spare flops on `clk`).
-- No run of record of either level with spares, and so no before-and-after table against release
-  1.1, peak power, flat drop or hand-off with spares.
-- The metal-only stage is proven on development copies of release 1.1's finished levels with two
-  stand-in inverters (`runs/metal-eco-01.rst`: 3 nets routed, every other net, cell and pin as in
-  the base, the tile's change signed off on `frozen`, `equiv`, timing, routing, DRC and LVS). The
-  trials of record on the spare bases (`eco/trial_tile`, `eco/trial_top`) have not run, and the
-  die's configuration for a tile change (`signoff/eco_tile_change_top.toml`) waits for the first
-  functional change. The spare check does not yet tell a used spare from a broken group.
+- No run of record with spares at both levels. The first attempt at `9eaddde` (tile run 16, die
+  run 21, `runs/die-21-run-of-record.rst`) signed off the tile only. Its die missed setup at
+  `u_tile2/rst_n` (-21.3 ps after the ECO's first session, -17.7 ps after the third session's
+  sizing) and the views' 40 ps edge at six tiles' `rst_n` (45 to 88 ps after sizing), and the
+  ECO's third session then stopped on a pin without access point (DRT-1231) on an untouched
+  net. So the before-and-after table against release 1.1 has only the tile's column: setup
+  +27.9 ps and hold +9.4 ps (release 1.1: +22.9 and +8.0), 51.5% over the L (51.2%), 27,913
+  logic cells (27,192), peak stream 23.58 mW a tile (23.16), tile drop 0.302% VDD and 0.319% VSS
+  (0.306%, 0.283%), build 45 min (43). The die's cells, setup and hold, the flat timing, the
+  worst tile-input edge, the flat drop per rail and the build time of both levels are not
+  measured, and neither is the hand-off with spares.
+- The cause is the tile's input buffering under the fanout limit of 64 (tile run 15): global
+  placement's repair drove `rst_n` and `scan_en` into buffer trees that `buffer_ports` skips, so
+  the views gave `rst_n` 10.8 fF (1.0 fF in release 1.1) and the die strung the net through
+  repeaters placed 86 um away at the die's edge. The tile's placement now gives every data
+  input one held `BUFx2` (`c89c439`; on the placed tile both ports drive one `BUFx2` and
+  placement timing is unchanged), and the views fail on a data input over 1.5 fF (`bc03962`,
+  which fails on tile run 16). Neither level has been built to sign-off with this fix.
+- The failure showed two faults of the flow, now mended (`644592f`) but not yet exercised: the
+  die's sign-off step rebuilt the failed ECO and the ECO rule took the second session's database
+  as its base, and the third session had no retry for DRT-1231, which the first session has.
+- The tile's metal-only trial ran on tile run 16 (`runs/metal-eco-02.rst`): 4 nets routed with
+  every other net, cell and pin as in the base in 495 s, and `signoff/eco_trial_tile.toml` gave
+  SIGNOFF PASS (28 checks; `frozen` 0 changes, `nets_rerouted` 4, setup +27.8 ps, hold
+  +9.4 ps). Its base will change with the fix above, so it is not a trial of record. The die's
+  trial (`eco/trial_top`) and the flat timing of the changed tile have not run on a die with
+  spares, and the die's configuration for a tile change (`signoff/eco_tile_change_top.toml`)
+  waits for the first functional change.
+- The tile's repair margins stand at 13 ps for setup and 12 ps for hold (10 and 10 in release
+  1.1), which took 358 more hold buffers than release 1.1 (838 against 480).
 
 Release 1.1 (`258fdbb`) passes every sign-off check at both levels in its run of record (tile run
 11, die run 18). What remains of it are weaknesses, not misses:
@@ -157,11 +174,11 @@ Release 1.1 (`258fdbb`) passes every sign-off check at both levels in its run of
   earlier trials (die runs 12 to 14), so that session still routes every signal net again.
 - The margins are thin: the worst tile input edge is 39.5 ps against 40 ps on the flow's
   extraction, and flat setup in `func` is +3.0 ps (die run 18).
-- The flow at the head of `main` differs from `258fdbb` only in the form of the ECO's scripts. The steps that
-  the three sessions share are procedures in `flow/lib/eco_cells.tcl` (commit `7a1eb82`), and
-  the second session no longer streams a GDS that the third replaces. Run again at `7a1eb82` on
-  a copy of die run 18's finish stage, the ECO gave the same netlist, DEF and GDS (die run 18r,
-  `runs/die-18r-eco-steps.rst`); sign-off was not run again on it.
+- The ECO's shared steps are procedures in `flow/lib/eco_cells.tcl` since `7a1eb82`, and the
+  second session no longer streams a GDS that the third replaces; run at `7a1eb82` on a copy of
+  die run 18's finish stage, the ECO gave the same netlist, DEF and GDS (die run 18r,
+  `runs/die-18r-eco-steps.rst`). Release 1.2's changes to the flow (spares, repair margins,
+  input buffers, the ECO's base copy and retry) are listed above.
 - On a new machine, `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at
   `f1c5216` (the release 1.1 design with later changes to CI, the ECO scripts' form and the
   records) rebuilt both levels to the same signed-off figures: tile run 13 and die run 19, 15 steps
