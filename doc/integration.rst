@@ -421,11 +421,12 @@ If you place the tile itself, note that its Liberty views keep the data
 inputs' driver, a ``BUFx4``, and carry a ``max_transition`` of 40 ps on
 every data input. You must deliver an edge of at most 40 ps at each tile
 input. The clock port's driver is left out of the views, because the tool
-that writes them would count it into every arc. Each data input enters the
-tile through one ``BUFx2`` of its own, which the flow holds, and the views
-fail to build if a data input's pin capacitance passes 1.5 fF; a tile with
-the reset and scan enable on buffer trees gave ``rst_n`` 10.8 fF, which the
-die could not drive to 40 ps from outside the notch (die run 21).
+that writes them would count it into every arc. From release 1.2 on, each
+data input enters the tile through one ``BUFx2`` of its own, which the flow
+holds, and the views fail to build if a data input's pin capacitance passes
+1.5 fF; a tile with the reset and scan enable on buffer trees gave ``rst_n``
+10.8 fF, which the die could not drive to 40 ps from outside the notch (die
+run 21).
 
 The tool also writes the views without the 5% on-chip variation, so each
 view adds it back, port by port. Every data input's setup and hold check
