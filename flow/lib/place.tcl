@@ -16,6 +16,7 @@ if {$::env(HOLD_INPUT_BUFFERS)} {
   set block [ord::get_db_block]
   set added 0
   set index 0
+  set held {}
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
     set bterm [$block findBTerm $name]
@@ -33,8 +34,13 @@ if {$::env(HOLD_INPUT_BUFFERS)} {
     if {[llength $loads] != 1} {
       error "place: input $name drives [llength $loads] pins after its buffer"
     }
-    $net setDoNotTouch 1
-    [[lindex $loads 0] getInst] setDoNotTouch 1
+    lappend held $net [[lindex $loads 0] getInst]
+  }
+
+  # Join the buffers to the supplies before holding them, since global_connect skips a held cell
+  global_connect
+  foreach object $held {
+    $object setDoNotTouch 1
   }
   puts "place: [llength [all_inputs -no_clocks]] input buffers and their port nets held, $added of them added after buffer_ports"
 }
