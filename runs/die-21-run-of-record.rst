@@ -163,6 +163,11 @@ Fixes, for the next run of record
   same inputs the placed tile has ``rst_n`` and ``scan_en`` each on one
   ``BUFx2`` (``input_held0``, ``input_held1``), 137 inputs held, placement
   timing unchanged at +12.8 ps and +13.4 ps.
+  The held buffers first missed their supplies, since ``global_connect``
+  skips a held cell: CI's supply check failed on 274 pins at ``baf451a``,
+  and the sign-off of tile run 17, built so on 4 threads, failed ``grid``
+  and ``ir`` on the same pins. ``2e5d630`` joins them to the supplies
+  before holding them.
 - ``bc03962``: the views fail on a data input over 1.5 fF
   (``VIEW_INPUT_CAP_FF``). On this run's finished tile they fail at the fast
   corner::
@@ -174,6 +179,47 @@ Fixes, for the next run of record
   session unroutes a net whose pin loses its access point and routes again,
   as the first session does (one procedure, ``eco_detailed_route``); and a
   sign-off step whose earlier steps failed counts as failed without running.
+
+Tile run 17 and die run 22: the fix judged at global route
+----------------------------------------------------------
+
+Tile run 17 built the tile at ``c89c439`` on 4 threads (its held input
+buffers unpowered, as above, so it is no base for anything). Its finished
+tile had setup +26.2 ps and hold +10.0 ps on the flow's extraction, 51.5%
+over the L, and its views give ``rst_n`` 0.54 fF at SS and 0.62 fF at FF; no
+data input passes 0.91 fF, and the views' check at ``bc03962`` passes on it::
+
+   views: every data input within 1.5 fF
+
+Die run 22 took the die with spares to global route on these views (8
+threads, stopped in detailed routing). Each tile's ``rst_n`` is again driven
+by one ``BUFx6f`` at the notch's mouth, above the pin, as in release 1.1
+(``u_tile1``: ``place5796`` at 144.342, 88.83 um, against 144.342, 88.83 um
+for ``place5880`` in die run 19), with no repeater at the die's edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup at SS, hold at FF)
+     - Die run 19 (release 1.1 design)
+     - Die run 21 (tile run 16's views)
+     - Die run 22 (tile run 17's views)
+   * - Placement, ideal clocks
+     - +41.4 ps, -15.8 ps
+     - +37.0 ps, -13.1 ps
+     - +38.0 ps, -14.1 ps
+   * - Clock tree
+     - +14.8 ps, +9.5 ps
+     - +14.8 ps, +9.5 ps
+     - +19.0 ps, +9.8 ps
+   * - Global route, before repair
+     - -45.7 ps, +1.4 ps
+     - -43.2 ps, +5.9 ps
+     - -27.7 ps, +7.7 ps
+   * - Global route, repaired
+     - +11.5 ps, +10.0 ps
+     - +5.0 ps, +10.0 ps
+     - +11.8 ps, +10.0 ps
 
 Not run or not closed
 ---------------------

@@ -84,3 +84,5 @@ tile-15,rast_tile,signoff,21.3,0,7.2,0,0,3998.4,27588,51.2,tile with spares and 
 tile-16,rast_tile,signoff,27.9,0,9.4,0,0,4022.6,27913,51.5,first attempt at the release 1.2 run of record (make signoff at 9eaddde; repair margins 13 and 12 ps); SIGNOFF PASS 27 checks and 28 with --release; spare scan floorplan Vt peak-stream (23.58 mW) and drop checks pass; views give rst_n 10.8 fF and scan_en 2.3 fF
 die-21,rast_top,eco,-21.3,-21.3,5.9,,,,,,first attempt at the release 1.2 run of record at 9eaddde: die with spares on tile run 16's views; rst_n of 6 tiles at 75 to 85 ps before the ECO; first ECO session setup -21.3 ps at u_tile2/rst_n; third session stopped with DRT-1231 on an untouched pin; not signed off
 metal-eco-02,rast_tile,eco,27.8,0,9.4,0,0,4022.6,,51.5,tile trial eco/trial_tile on tile run 16 (a tile with spares): 4 nets routed with all other nets held in 495 s; SIGNOFF PASS 28 checks with frozen 0 changes and nets_rerouted 4; the die's trial not run
+tile-17,rast_tile,finish,26.2,0,10.0,0,0,4022.9,,51.5,tile at c89c439 on 4 threads (not a run of record): every data input on one held BUFx2; views give rst_n 0.54 fF and no input over 0.91 fF; the held buffers missed their supplies so sign-off failed grid and ir on 274 pins
+die-22,rast_top,groute,11.8,0,10.0,,,,,,die with spares to global route on tile run 17's views (8 threads; stopped in detailed routing): each tile's rst_n again on one BUFx6f at the notch mouth; clock tree +19.0 and +9.8 ps

@@ -150,7 +150,13 @@ Release 1.2 (spare cells and metal-only changes) is open:
   repeaters placed 86 um away at the die's edge. The tile's placement now gives every data
   input one held `BUFx2` (`c89c439`; on the placed tile both ports drive one `BUFx2` and
   placement timing is unchanged), and the views fail on a data input over 1.5 fF (`bc03962`,
-  which fails on tile run 16). Neither level has been built to sign-off with this fix.
+  which fails on tile run 16). Tile run 17 (4 threads) built so gave `rst_n` 0.54 fF, and the die
+  on its views (die run 22, to global route) drives each `rst_n` from one buffer at the notch's
+  mouth again, with setup +11.8 ps and hold +10.0 ps after repair at global route (release 1.1's
+  design: +11.5 ps, +10.0 ps). But the held buffers of `c89c439` missed their supplies, since
+  `global_connect` skips a held cell: CI's supply check and tile run 17's sign-off (`grid`, `ir`)
+  failed on 274 pins. `2e5d630` joins them before holding them. Neither level has been signed off
+  with the fix.
 - The failure showed two faults of the flow, now mended (`644592f`) but not yet exercised: the
   die's sign-off step rebuilt the failed ECO and the ECO rule took the second session's database
   as its base, and the third session had no retry for DRT-1231, which the first session has.
