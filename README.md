@@ -87,7 +87,8 @@ and failed steps. `.ci/run` took 12 min 41 s on a clean clone of `a20c264` and 1
 of `9e32e20` on this machine (8 passed, 0 failed each time), against 24 to 25 minutes with the
 steps one after another. On a clean clone of `9921c14`, with the spares and the flow checks'
 shift endpoints, it took 16 min 53 s beside a die sign-off and a tile build (8 passed, 0 failed),
-and 15 min 29 s on one of `89f651f` beside a die build (8 passed, 0 failed). The tile's CI step
+15 min 29 s on one of `89f651f` beside a die build, and 13 min 46 s on one of `2e5d630` beside a
+tile build (8 passed, 0 failed each time). The tile's CI step
 also runs the spare check, and judges every endpoint in `shift`.
 
 | Command | What it does |
