@@ -221,6 +221,28 @@ for ``place5880`` in die run 19), with no repeater at the die's edge:
      - +5.0 ps, +10.0 ps
      - +11.8 ps, +10.0 ps
 
+Tile run 18: the tile with the mended fix
+-----------------------------------------
+
+Tile run 18 built the tile at ``2e5d630`` from an empty folder on 8 threads
+(45 min to its views) and ran ``signoff run signoff/rast_tile.toml`` on it
+without ``--record``. All three views pass the capacitance check (``views:
+every data input within 1.5 fF``), and 27 of the 28 checks pass, ``grid``
+and ``ir`` among them; ``record`` fails only because the committed figures
+are release 1.1's::
+
+   PASS  grid         7 of 7 items passed, 46 s
+   PASS  slack        30 of 30 items passed, 114 s
+   PASS  ir           2 of 2 items passed, 786 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail power_mw: 20.509, recorded as 20.077 (within 0.402)
+   SIGNOFF FAIL rast_tile (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures: setup +26.2 ps, hold +10.0 ps, cell area 4,022.9 um2, 51.5%
+over the L (``make check-floorplan-final`` passes), 755 and 83 hold buffers,
+power 20.51 mW. It is not a run of record, and the die was not built on its
+views.
+
 Not run or not closed
 ---------------------
 

@@ -86,3 +86,4 @@ die-21,rast_top,eco,-21.3,-21.3,5.9,,,,,,first attempt at the release 1.2 run of
 metal-eco-02,rast_tile,eco,27.8,0,9.4,0,0,4022.6,,51.5,tile trial eco/trial_tile on tile run 16 (a tile with spares): 4 nets routed with all other nets held in 495 s; SIGNOFF PASS 28 checks with frozen 0 changes and nets_rerouted 4; the die's trial not run
 tile-17,rast_tile,finish,26.2,0,10.0,0,0,4022.9,,51.5,tile at c89c439 on 4 threads (not a run of record): every data input on one held BUFx2; views give rst_n 0.54 fF and no input over 0.91 fF; the held buffers missed their supplies so sign-off failed grid and ir on 274 pins
 die-22,rast_top,groute,11.8,0,10.0,,,,,,die with spares to global route on tile run 17's views (8 threads; stopped in detailed routing): each tile's rst_n again on one BUFx6f at the notch mouth; clock tree +19.0 and +9.8 ps
+tile-18,rast_tile,signoff,26.2,0,10.0,0,0,4022.9,,51.5,tile at 2e5d630 on 8 threads (not a run of record): held input buffers joined to the supplies; views within 1.5 fF; sign-off 27 of 28 checks pass (grid and ir included) and record fails only against release 1.1's committed power (20.51 against 20.08 mW)

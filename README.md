@@ -156,8 +156,11 @@ Release 1.2 (spare cells and metal-only changes) is open:
   mouth again, with setup +11.8 ps and hold +10.0 ps after repair at global route (release 1.1's
   design: +11.5 ps, +10.0 ps). But the held buffers of `c89c439` missed their supplies, since
   `global_connect` skips a held cell: CI's supply check and tile run 17's sign-off (`grid`, `ir`)
-  failed on 274 pins. `2e5d630` joins them before holding them. Neither level has been signed off
-  with the fix.
+  failed on 274 pins. `2e5d630` joins them before holding them: tile run 18 built so (8 threads,
+  not a run of record) passes 27 of its 28 sign-off checks, `grid` and `ir` included, with setup
+  +26.2 ps and hold +10.0 ps at 51.5% over the L; only `record` fails, against release 1.1's
+  committed power (20.51 mW against 20.08 mW), since it ran without `--record`. The die has not
+  been built on it, and neither level has a run of record with the fix.
 - The failure showed two faults of the flow, now mended (`644592f`) but not yet exercised: the
   die's sign-off step rebuilt the failed ECO and the ECO rule took the second session's database
   as its base, and the third session had no retry for DRT-1231, which the first session has.
