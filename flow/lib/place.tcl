@@ -15,7 +15,6 @@ buffer_ports
 if {$::env(HOLD_INPUT_BUFFERS)} {
   set block [ord::get_db_block]
   set added 0
-  set index 0
   set held {}
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
@@ -25,9 +24,8 @@ if {$::env(HOLD_INPUT_BUFFERS)} {
       lassign [$bterm getFirstPinLocation] found x y
       set dbu [$block getDbUnitsPerMicron]
       insert_buffer -buffer_cell $::env(HOLD_INPUT_BUFFER_CELL) -net [[$bterm getNet] getName] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name input_held$index
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name input_held$added
       incr added
-      incr index
     }
     set net [$bterm getNet]
     set loads [$net getITerms]
