@@ -241,7 +241,10 @@ are release 1.1's::
 Its figures: setup +26.2 ps, hold +10.0 ps, cell area 4,022.9 um2, 51.5%
 over the L (``make check-floorplan-final`` passes), 755 and 83 hold buffers,
 power 20.51 mW. It is not a run of record, and the die was not built on its
-views.
+views. Its finished tile, with the spare groups boxed (M1 and M2 dimmed;
+``scripts/layout_png.py`` with ``-rd def=``):
+
+.. image:: tile-18-spares.png
 
 Not run or not closed
 ---------------------
@@ -253,5 +256,10 @@ Not run or not closed
 - ``runs/signoff.csv`` was renewed in the run's checkout for the tile only;
   since the run is not a run of record, the committed file keeps release
   1.1's figures.
-- The layout pictures of the finished tile with its groups marked are
-  ``runs/tile-16-spares.png`` and ``runs/tile-16.png``.
+- The layout pictures of tile run 16's finished tile are
+  ``runs/tile-16-spares.png`` (groups marked) and ``runs/tile-16.png``.
+  The die's picture with its 12 groups marked, below, is drawn from the
+  finish stage's GDS of die run 21, before the ECO; the die has no finished
+  GDS with spares.
+
+.. image:: die-21-spares.png
