@@ -13,19 +13,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
-
-# Extract, write the SPEF and read it back for each corner. On the same die the resizer found no
-# slew violation on wires from extract_parasitics and 392 on the same wires read from SPEF, which is
-# what sign-off reads. One set of RC rules serves every corner.
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  foreach corner $::env(TIMING_CORNERS) {
-    read_spef -corner $corner $::build/$name.spef
-  }
-  report_stage_timing $name
-}
 
 # Whether the extracted design meets setup, hold, slew and capacitance
 proc eco_clean {} {
@@ -35,7 +22,7 @@ proc eco_clean {} {
   return [expr {[setup_wns] >= 0 && [hold_wns] >= 0 && $slew == 0 && $capacitance == 0}]
 }
 
-read_extraction 6_eco_before
+read_extraction $build/6_eco_before.spef 6_eco_before
 
 if {[eco_clean]} {
   puts "eco: the extracted design is clean, and no cell changes before routing"
@@ -86,7 +73,7 @@ if {[eco_clean]} {
 eco_write_finished
 
 # Extract the routed design once: the changes after it keep every wire
-read_extraction 6_final
+read_extraction $build/6_final.spef 6_final
 
 # Changes that keep every wire, such as a flavour swap, chosen on the extracted parasitics. The
 # block's procedure adds each change to ::eco_swaps as {instance master} and makes it here too,

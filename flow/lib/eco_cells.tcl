@@ -72,3 +72,19 @@ proc eco_write_finished {} {
   save_stage 6_final
   report_cell_kinds
 }
+
+# Extract, write the SPEF and read it back for each corner, then report the stage's timing. On the
+# same die the resizer found no slew violation on wires from extract_parasitics and 392 on the same
+# wires read from SPEF, which is what sign-off reads. One set of RC rules serves every corner.
+proc read_extraction {spef report} {
+  if {![info exists ::extraction_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::env(TIMING_CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_stage_timing $report
+}

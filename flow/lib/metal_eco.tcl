@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/eco_cells.tcl
 set started [clock seconds]
 set base $::env(ECO_BASE)
 set change $::env(ECO_CHANGE)
@@ -407,13 +408,7 @@ puts [format "metal_eco: as in %s: %d other nets, %d cells, %d pins, %d supply n
   [dict get $same NETS] [dict get $same COMPONENTS] [dict get $same PINS] [dict get $same SPECIALNETS]]
 
 # Extract and report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner $::env(TIMING_CORNERS) {
-  read_spef -corner $corner $build/6_final.spef
-}
-report_stage_timing 6_final
+read_extraction $build/6_final.spef 6_final
 puts [format "metal_eco: design setup WNS %.1f ps before, %.1f ps after; hold WNS %.1f ps before, %.1f ps after" \
   $setup_before [setup_wns] $hold_before [hold_wns]]
 foreach pin $touched {

@@ -79,13 +79,7 @@ eco_write_finished
 source $::env(FLOW_DIR)/$::env(BLOCK)/gds.tcl
 
 # Extract the written database once more, for the report and the finished SPEF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner $::env(TIMING_CORNERS) {
-  read_spef -corner $corner $build/6_final.spef
-}
-report_stage_timing 6_resize_after
+read_extraction $build/6_final.spef 6_resize_after
 set left [tile_inputs_over $limit_ps]
 puts [format "eco_resize: %d tile inputs over %.0f ps after the routing" [llength $left] $limit_ps]
 foreach item $left {
