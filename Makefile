@@ -10,7 +10,7 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 12
 LEVELS := rast_tile rast_top
 
-.PHONY: ci bench cases check-cases model-test docs-check signoff-function $(addprefix signoff-function-,$(LEVELS)) signoff-early-tile signoff-early-top \
+.PHONY: ci bench cases check-cases model-test docs-check check-mutants-equivalent signoff-function $(addprefix signoff-function-,$(LEVELS)) signoff-early-tile signoff-early-top \
   signoff build-tile build-top signoff-tile signoff-top check-floorplan-final check-die-final check-flat-timing \
   check-peak-streams check-flat-ir-tile check-flat-ir flat-timing-views handoff
 
@@ -38,6 +38,15 @@ docs-check:
 	  $(PYTHON) -c "import sys, docutils.core; docutils.core.publish_doctree(open(sys.argv[1]).read(), settings_overrides={'halt_level': 2, 'report_level': 2})" $$f \
 	  || { echo "docs-check: $$f fails"; exit 1; }; done; echo "docs-check: documents parse"
 
+# Mutants that signoff's draw leaves as survivors and that no input can expose, each proven to
+# change no output or register of its module (scripts/prove_mutant.py). Mutant 17 of the die's
+# draw is bit 12 of end_row stuck at 0 in the row clip's 'end_row > k'. MUTANT_FAULT=1 proves bit 0
+# stuck at 0 in its place, which changes the rows, so the check is seen to fail.
+MUTANT_17_BIT = $(if $(MUTANT_FAULT),18'sh0001,18'sh1000)
+check-mutants-equivalent:
+	$(PYTHON) scripts/prove_mutant.py --file rtl/tile/tile_intake.sv --module tile_intake --rtl rtl/rast_pkg.sv \
+	  --find '(end_row > k)' --replace "(signed'(end_row & ~$(MUTANT_17_BIT)) > k)" --out build/mutants/17
+
 # Signoff: lock, design and bench (mutants once the bench passes) at both levels
 signoff-function: $(addprefix signoff-function-,$(LEVELS))
 
@@ -59,7 +68,7 @@ signoff-early-top:
 # build/ci_steps/, which is printed whole when the step ends; the last line counts them. The die's
 # function checks take longest and start first; the tile's early checks read its placed database.
 CI_STEPS := signoff-function-rast_top ci-tile signoff-function-rast_tile model-test check-cases docs-check \
-  signoff-early-tile signoff-early-top
+  signoff-early-tile signoff-early-top check-mutants-equivalent
 CI_PARALLEL ?= 3
 CI_DIR := build/ci_steps
 ci:

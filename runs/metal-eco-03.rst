@@ -1,0 +1,105 @@
+Metal-only change 03: the trials of record on release 1.2
+==========================================================
+
+Both trial changes ran with ``make metal-eco`` on the finished databases of
+the release 1.2 run of record (tile run 19 and die run 23, commit ``9e375c5``,
+``runs/die-23-run-of-record.rst``), each in a checkout of the same commit
+whose ``build/rast_tile`` and ``build/rast_top`` were that run's folders and
+whose ``build/eco`` was a folder of its own. Each change passes one net
+through two spare inverters, which restore its polarity, so the function is
+unchanged. The stage ran on 4 threads, beside the die's build for the tile's
+trial.
+
+The tile: ``eco/trial_tile``
+----------------------------
+
+The change takes the data pin of the window or mask register nearest to
+group ``g03`` (site 58, 32 um, in the centre east of the notch) with at least
+100 ps of setup slack. On tile run 19 that is a mask register,
+``mask[1011]``, 16 um south of the group; its net ``_06633_`` now ends at
+``spare_g03_inv0/A``, and two new nets pass it on::
+
+   metal_eco: trial sink mask\[1011\]$_SDFF_PN0_/D on _06633_, through spare_g03_inv0 and inv1
+   metal_eco: spares used: spare_g03_inv0 spare_g03_inv1
+   metal_eco: changed net _06633_: _37872_/Y spare_g03_inv0/A
+   metal_eco: changed net spare_g03_low: spare_g03_buf0/A spare_g03_flop0/D ... spare_g03_xor0/B
+   metal_eco: changed net eco_trial_tile_inverted: spare_g03_inv0/Y spare_g03_inv1/A
+   metal_eco: changed net eco_trial_tile_restored: {mask\[1011\]$_SDFF_PN0_/D} spare_g03_inv1/Y
+   metal_eco: 4 changed nets
+   metal_eco_route: 27384 nets held as 552954 special shapes, 4 nets to route
+   metal_eco_route: wrote build/eco/trial_tile/6_routed_wires.txt in 158 s
+   metal_eco: route 1 of the changed nets, 0 violations on them
+   metal_eco: dont_touch lifted and set again on 3 cells and nets
+   metal_eco: as in build/rast_tile/6_final.def: 27384 other nets, 64302 cells, 163 pins, 2 supply nets
+   metal_eco: design setup WNS 26.2 ps before, 26.2 ps after; hold WNS 10.0 ps before, 10.0 ps after
+   metal_eco: through mask[1011]$_SDFF_PN0_/D setup 225.9 -> 168.7 ps, hold 70.3 -> 92.4 ps
+   metal_eco: the GDS differs from the signed-off one in 294 shapes: M1 8, M2 96, V1 20, V2 53, M3 93, V3 6, M4 13, V4 2, M5 3
+   metal_eco: 4 nets changed in 446 s
+   metal-eco: trial_tile on rast_tile took 724 s
+
+The global router routed only the four nets (``GRT-0014 Routed nets: 4``);
+the detailed router found one violation after its first pass and none after
+the second (47 um of new wire). The stage took 724 s: 446 s for the main
+session, with its routing session of 158 s, and the rest for the views, one
+session a corner; all three views keep every data input within 1.5 fF. The
+stage ran beside the die's build and the tile's sign-off steps, at a load of
+about 18 on 15 cores, against 495 s for the same stage on tile run 16 in
+``runs/metal-eco-02.rst``.
+
+The spare check of the changed tile, with the stage's list of used spares,
+passes::
+
+   check_spares: 2 cells in use by the change: spare_g03_inv0 spare_g03_inv1
+   check_spares: 20 groups, 300 cells
+   check groups whole (20 planned, 38.78 um2): pass
+   check inputs tied: pass
+   check outputs open: pass
+   check_spares: all passed
+
+Sign-off of the change, ``signoff run signoff/eco_trial_tile.toml -j 4
+--record --out build/eco/trial_tile/signoff`` (every check, not a subset)::
+
+   PASS  frozen       4 of 4 items passed, 224 s
+   PASS  slack        30 of 30 items passed, 286 s
+   PASS  lvs          7 of 7 items passed, 337 s
+   PASS  equiv        5 of 5 items passed, 478 s
+   PASS  routing      5 of 5 items passed, 715 s
+   PASS  drc          3 of 3 items passed, 1637 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS eco_trial_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile run 19 (base)
+     - ``eco_trial_tile``
+   * - ``frozen``: base layers, pins, outline, clock tree
+     -
+     - 0 changes each
+   * - ``frozen``: cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - ``nets_rerouted`` (goal at most 4, the trial's own nets)
+     -
+     - 4
+   * - Setup at SS, hold at FF (sign-off)
+     - +26.2 ps, +10.0 ps
+     - +26.2 ps, +10.0 ps
+   * - Setup and hold through the sink (flow's extraction)
+     - +225.9 ps, +70.3 ps
+     - +168.7 ps, +92.4 ps
+   * - Power (sign-off, testbench workload)
+     - 20.51 mW
+     - 20.51 mW
+   * - Wire length (sign-off)
+     - 120,774 um
+     - 120,807 um
+
+The touched region, 53 to 69 um by 6 to 36 um, with M1 and M2 dimmed, the
+spare groups ``g00`` (south) and ``g03`` (north) boxed in yellow, and the
+151 new metal and via shapes inside the box that differ from the base
+outlined in white (``scripts/layout_png.py`` with ``-rd box="53 6 69 36"``
+and the base GDS as ``-rd base=``):
+
+.. image:: metal-eco-03-tile.png
