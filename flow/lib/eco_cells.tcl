@@ -46,6 +46,11 @@ proc eco_detailed_route {report tag} {
   for {set attempt 1} {1} {incr attempt} {
     set failed [catch {tee -variable route_log "detailed_route -output_drc $report -verbose 1"} message]
     if {!$failed} {
+      # The router's own count, which holds clock nets to their non-default spacing; sign-off's
+      # drc judges the GDS against the kit's deck
+      set left [regexp -all -line {^violation type:} [read [set file [open $report]]]]
+      close $file
+      puts "$tag: the detailed router left $left violations ($report)"
       return
     }
     if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
