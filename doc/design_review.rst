@@ -11,7 +11,7 @@ That review worked through the latency table, a one-cycle reset pulse in
 mid-traffic, an access in the first cycle after reset and the reset depth of
 every unit, cycle by cycle. Rows R15 to R19 come from a review of the plan for
 spare cells and metal-only changes of release 1.2, against the signed-off
-flow, and row R20 from the first attempt at its run of record. The results of
+flow, and rows R20 and R21 from the first two attempts at its run of record. The results of
 the covering tests and runs are recorded in runs/.
 
 .. list-table::
@@ -230,8 +230,11 @@ the covering tests and runs are recorded in runs/.
        LVS (``runs/metal-eco-01.rst``). On tile run 16, a tile with spares,
        the tile's trial routed its 4 nets with every other net, cell and pin
        as in the base, and its full sign-off passed (``frozen`` 0 changes,
-       ``nets_rerouted`` 4; ``runs/metal-eco-02.rst``). The die's trial has
-       not run on a die with spares.
+       ``nets_rerouted`` 4; ``runs/metal-eco-02.rst``), and on tile run 19
+       the same (``runs/metal-eco-03.rst``). The die's trial on die run 23
+       failed in its routing: its sink stood 317 um from its group, and the
+       held-wire route left one corner spacing to a held net after three
+       routes; the stage stopped before writing anything.
    * - R17
      - A full group takes about 2.0 um2, so thirty groups take 59 um2, 0.75
        points of utilization over the L, which the frozen outline cannot hold
@@ -280,5 +283,21 @@ the covering tests and runs are recorded in runs/.
        over 1.5 fF.
      - The views' capacitance check, which fails on tile run 16's finished
        tile (``rst_n`` 11.3 fF, ``scan_en`` 2.7 fF at FF); the placed tile
-       with the fix has each input on one held ``BUFx2``. A tile and die
-       built with the fix have not run through sign-off yet.
+       with the fix has each input on one held ``BUFx2``. Tile run 19, built
+       with the fix, passed its sign-off, and die run 23 on its views drives
+       each ``rst_n`` from one buffer: the die passed ``slack`` and every
+       ``rst_n`` stayed within the edge.
+   * - R21
+     - The die ECO's third session sizes the drivers of tile inputs over
+       36 ps on the routed wires and routes their nets again, which can move
+       another input's edge; it printed an input over 40 ps and passed the
+       die on to sign-off, whose ``electrical`` check then failed
+       (``u_tile2/fig_data[54]`` at 40.05 ps, die run 23).
+     - high
+     - The session sizes and routes in rounds, at most three: later rounds
+       size the inputs still over 40 ps after the routing; the session fails
+       if one stays over.
+     - The session's own failure on an input left over 40 ps, and the die's
+       ``electrical`` check in the next run of record. A round on a copy of
+       die run 23's finished database is recorded with that run; the next
+       run of record has not run.

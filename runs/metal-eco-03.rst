@@ -1,14 +1,17 @@
-Metal-only change 03: the trials of record on release 1.2
-==========================================================
+Metal-only change 03: both trials on the second attempt at release 1.2
+======================================================================
 
 Both trial changes ran with ``make metal-eco`` on the finished databases of
-the release 1.2 run of record (tile run 19 and die run 23, commit ``9e375c5``,
-``runs/die-23-run-of-record.rst``), each in a checkout of the same commit
-whose ``build/rast_tile`` and ``build/rast_top`` were that run's folders and
-whose ``build/eco`` was a folder of its own. Each change passes one net
-through two spare inverters, which restore its polarity, so the function is
-unchanged. The stage ran on 4 threads, beside the die's build for the tile's
-trial.
+the second attempt at a release 1.2 run of record (tile run 19 and die run
+23, ``make signoff SIGNOFF_FLAGS=--record`` at commit ``9e375c5``,
+``runs/die-23-run-of-record.rst``), each in a checkout of ``9e375c5`` whose
+``build/rast_tile`` and ``build/rast_top`` were that run's folders and whose
+``build/eco`` was a folder of its own. Each change passes one net through two
+spare inverters, which restore its polarity, so the function is unchanged.
+The stage ran on 4 threads. The die of that run missed its sign-off by
+0.05 ps of slew at one tile input, so the run is not a run of record and
+neither trial is a trial of record. The tile's trial passed its full
+sign-off; the die's trial failed in its routing.
 
 The tile: ``eco/trial_tile``
 ----------------------------
@@ -103,3 +106,61 @@ outlined in white (``scripts/layout_png.py`` with ``-rd box="53 6 69 36"``
 and the base GDS as ``-rd base=``):
 
 .. image:: metal-eco-03-tile.png
+
+The die: ``eco/trial_top``
+--------------------------
+
+The change takes the data pin of the spine register nearest to group
+``g03`` (beside the reset register of ``u_tile3``) with at least 100 ps of
+setup slack: ``tile_fig_data[26]``. The stage changed the four nets and
+routed them with the die's 11,607 other nets held as special wiring, but the
+detailed router left a corner spacing on M3 against a held net in each of
+its three routes, the second and third with keep-outs at the earlier
+violations, and the stage failed as written (1,206 s, on 4 threads beside
+the die's own checks)::
+
+   metal_eco: trial sink tile_fig_data\[26\]$_DFF_P_/D on _0215_, through spare_g03_inv0 and inv1
+   metal_eco: 4 changed nets
+   metal_eco_route: 11607 nets held as 239317 special shapes, 4 nets to route
+   metal_eco_route: wrote build/eco/trial_top/6_routed_wires.txt in 371 s
+   metal_eco: Corner Spacing on M3 at 246.2580 89.5150: net:eco_trial_top_restored net:net5090
+   metal_eco: Corner Spacing on M3 at 265.3380 88.8890: net:_0215_ net:net4930
+   metal_eco: Corner Spacing on M3 at 270.1980 89.4650: net:eco_trial_top_restored net:net5532
+   metal_eco: route 1 of the changed nets, 3 violations on them
+   metal_eco_route: keep-outs from build/eco/trial_top/6_keepouts.txt
+   metal_eco: Corner Spacing on M3 at 265.2660 88.8890: net:_0215_ net:net1932
+   metal_eco: Corner Spacing on M2 at 270.2800 89.4600: net:eco_trial_top_restored net:net1933
+   metal_eco: Corner Spacing on M3 at 270.2700 89.4650: net:eco_trial_top_restored net:net1933
+   metal_eco: route 2 of the changed nets, 3 violations on them
+   metal_eco: Corner Spacing on M3 at 265.2300 88.8890: net:_0215_ net:net1932
+   metal_eco: route 3 of the changed nets, 1 violations on them
+   Error: metal_eco.tcl, 353 metal_eco: the changed nets still have violations after 3 routes
+
+The sink ``tile_fig_data[26]`` stands at x = 80.1 um, and group ``g03`` at
+x = 397.1 um: the change takes the nearest register of its name patterns
+(``u_figure_spine.*``, ``tile_fig_data*``) with 100 ps of setup slack, and
+none stands near ``g03`` in this die, so both the sink's old net and the
+restored net run some 317 um along the spine, across its densest M2 and M3
+tracks, where every other wire is held as special wiring; the scratch
+session's router placed the new wires and only its checker afterwards saw
+the corner spacing to a held neighbour. On the development copy of release
+1.1's die the same trial routed its 3 nets clean
+(``runs/metal-eco-01.rst``) with a sink beside its group. No other net
+moved: the stage stops before it splices or writes anything. The die's
+trial therefore has no sign-off, no flat timing and no picture, and remains
+open. The next attempt needs a sink within a few microns of its group: a
+group beside spine registers of the patterns, or a distance bound in the
+sink's choice that fails the change rather than take a far sink. The
+trial's choice of sink is part of the trial, not of the design, so either is
+a change to ``eco/trial_top/change.tcl`` or to ``trial_inverter_pair``.
+
+Not run
+-------
+
+- The die's trial past its routing, and with it ``signoff/eco_trial_top.toml``.
+- ``make metal-eco-flat-timing ECO=trial_tile``: the die of the same run is
+  not signed off, and the time went to the die's fix
+  (``runs/die-23-run-of-record.rst``).
+- The die's configuration for a tile change
+  (``signoff/eco_tile_change_top.toml``), which waits for the first
+  functional change.

@@ -87,3 +87,7 @@ metal-eco-02,rast_tile,eco,27.8,0,9.4,0,0,4022.6,,51.5,tile trial eco/trial_tile
 tile-17,rast_tile,finish,26.2,0,10.0,0,0,4022.9,,51.5,tile at c89c439 on 4 threads (not a run of record): every data input on one held BUFx2; views give rst_n 0.54 fF and no input over 0.91 fF; the held buffers missed their supplies so sign-off failed grid and ir on 274 pins
 die-22,rast_top,groute,11.8,0,10.0,,,,,,die with spares to global route on tile run 17's views (8 threads; stopped in detailed routing): each tile's rst_n again on one BUFx6f at the notch mouth; clock tree +19.0 and +9.8 ps
 tile-18,rast_tile,signoff,26.2,0,10.0,0,0,4022.9,,51.5,tile at 2e5d630 on 8 threads (not a run of record): held input buffers joined to the supplies; views within 1.5 fF; sign-off 27 of 28 checks pass (grid and ir included) and record fails only against release 1.1's committed power (20.51 against 20.08 mW)
+tile-19,rast_tile,signoff,26.2,0,10.0,0,0,4022.9,27916,51.5,second attempt at the release 1.2 run of record (make signoff --record at 9e375c5; 8 threads; 47 min to views); SIGNOFF PASS 27 checks; spare scan floorplan Vt peak-stream (23.58 mW) and drop (0.304/0.321%) checks pass; views within 1.5 fF
+die-23,rast_top,signoff,22.6,0,8.5,0,0,1847.3,11552,,second attempt at the release 1.2 run of record at 9e375c5 on tile run 19's views; die to GDS in 2 h 41 min; SIGNOFF FAIL on electrical only: u_tile2/fig_data[54] slew 40.05 ps against 40 ps after the ECO's third session; flat func +25.6 ps setup +8.4 ps hold; flat drop 1.563/1.257%
+metal-eco-03,rast_tile,eco,26.2,0,10.0,0,0,4022.9,,51.5,tile trial eco/trial_tile on tile run 19: 4 nets routed with all other nets held in 724 s; SIGNOFF PASS 28 checks with frozen 0 changes and nets_rerouted 4; sink setup 225.9 to 168.7 ps
+metal-eco-03t,rast_top,eco,,,,,,,,,die trial eco/trial_top on die run 23: sink 317 um from group g03; held-wire route left one M3 corner spacing to a held net after three routes; stage failed before writing

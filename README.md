@@ -31,17 +31,18 @@ die 29), the project's own checks passed, and `signoff/pending` holds no row. `s
 
 Release 1.2 is open at the head of `main` and is not signed off. It puts spare cells into both
 levels' base layers (20 groups in the tile, 12 in the top; specification, section Spare cells)
-and adds a metal-only change stage (`make metal-eco`). Its first attempt at a run of record,
-`make signoff SIGNOFF_FLAGS=--record` from an empty build folder at `9eaddde` (tile run 16 and
-die run 21, `runs/die-21-run-of-record.rst`), signed off the tile with its spares (SIGNOFF PASS,
-27 checks, and 28 with `--release`; setup +27.9 ps, hold +9.4 ps, 51.5% over the L), and the
-tile's metal-only trial on it passed its own sign-off (`runs/metal-eco-02.rst`). The die of that
-run missed setup (-21.3 ps) and the views' 40 ps edge (75 to 100 ps) at the tiles' `rst_n`, and
-its ECO's third session stopped in the detailed router (DRT-1231), so release 1.2 has no run of
-record. The tile of that run gave `rst_n` 10.8 fF in its views; the flow now holds one small
-buffer at every tile input and fails the views on a heavier input (`c89c439`, `bc03962`, design
-review row R20), and the ECO faults that the failure showed are mended (`644592f`). The figures
-below remain those of release 1.1 unless a row names another run.
+and adds a metal-only change stage (`make metal-eco`). Two attempts at its run of record have
+failed at the die. The second, `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
+at `9e375c5` (tile run 19 and die run 23, `runs/die-23-run-of-record.rst`), signed off the tile
+(SIGNOFF PASS, 27 checks; setup +26.2 ps, hold +10.0 ps, 51.5% over the L) and built the die to
+GDS, whose sign-off passed 28 of 29 checks: `electrical` failed on one tile input,
+`u_tile2/fig_data[54]`, at 40.05 ps against the views' 40 ps, which the ECO's third session had
+reported and let pass. The die's other figures are above release 1.1's (setup +22.6 ps, hold
++8.5 ps; flat setup +25.6 ps and hold +8.4 ps between registers). The session now sizes and routes
+in rounds and fails rather than pass such a pin on (`116747b`). The tile's metal-only trial on
+tile run 19 passed its full sign-off; the die's trial failed in its routing
+(`runs/metal-eco-03.rst`). The figures below remain those of release 1.1 unless a row names
+another run.
 
 The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
 (commits `abcfe4c` and `ba6b7d6`), and the top gained a reset register for each tile and two scan
@@ -78,7 +79,8 @@ the run of record at `258fdbb`.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the
 reference model's tests, checks that the committed test cases are what the model gives, parses
-the documents, runs `signoff run --only lock,design,bench,coverage,mutants` on each level, takes
+the documents, runs `signoff run --only lock,design,bench,coverage,mutants` on each level, proves
+the equivalent mutant, takes
 the tile through global placement with the flow's checks and the floorplan check, and runs
 `signoff run --early` on both levels. Three steps run side by side (`CI_PARALLEL`), the die's
 function checks first since they take longest (754 s, most of it the mutants' proofs over the
@@ -88,8 +90,12 @@ of `9e32e20` on this machine (8 passed, 0 failed each time), against 24 to 25 mi
 steps one after another. On a clean clone of `9921c14`, with the spares and the flow checks'
 shift endpoints, it took 16 min 53 s beside a die sign-off and a tile build (8 passed, 0 failed),
 15 min 29 s on one of `89f651f` beside a die build, and 13 min 46 s on one of `2e5d630` beside a
-tile build (8 passed, 0 failed each time). The tile's CI step
-also runs the spare check, and judges every endpoint in `shift`.
+tile build (8 passed, 0 failed each time). On a clean clone of `9e375c5` beside a die build it
+failed once in 13 min 56 s (7 passed, 1 failed): signoff's mutant runs for the tile could not
+start one bench (`prlimit: failed to execute ... Text file busy`), a fault of the command's own
+run, not of a check; on one of `93673db`, with the proof of mutant 17 as a ninth step, it took
+13 min 53 s (9 passed, 0 failed). The tile's CI step also runs the spare check, and judges every
+endpoint in `shift`, and `check-mutants-equivalent` proves the die's equivalent survivor.
 
 | Command | What it does |
 |---|---|
@@ -98,11 +104,12 @@ also runs the spare check, and judges every endpoint in `shift`.
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `finish`, `views` | one flow stage, `BLOCK=rast_tile` or `BLOCK=rast_top`, into `build/BLOCK/` |
 | `make ci-tile` | the tile through placement with the flow's checks, the floorplan check and the spare check |
 | `make check-spares`, `check-spares-tile`, `check-spares-top` | the spare groups of the placed tile (`BLOCK=`), or of each finished level: every group present and whole in LVT, fixed at its planned site, inputs on its own ties, outputs open, flops on `clk` ahead of every clock gate and in a chain, none in a blockage (the tile's notch); `--fault delete` or `--fault gate` breaks one group to show that it fails |
-| `make eco BLOCK=rast_top` | the die's ECO on its finished database, once for each finished database, always from the finish stage's copy `6_pre_eco.odb`: `flow/rast_top/eco.tcl` (repair, every net routed again), `flow/lib/eco_write.tcl` (the changes that keep every wire), then `flow/rast_top/eco_resize.tcl` (tile input drivers sized on the routed wires, only their nets routed again, and the GDS), with their shared steps in `flow/lib/eco_cells.tcl` |
+| `make eco BLOCK=rast_top` | the die's ECO on its finished database, once for each finished database, always from the finish stage's copy `6_pre_eco.odb`: `flow/rast_top/eco.tcl` (repair, every net routed again), `flow/lib/eco_write.tcl` (the changes that keep every wire), then `flow/rast_top/eco_resize.tcl` (tile input drivers sized on the routed wires and only their nets routed again, in up to three rounds until no tile input is over the views' edge, failing otherwise, and the GDS), with their shared steps in `flow/lib/eco_cells.tcl` |
 | `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); a step whose earlier steps failed counts as failed and does not run; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI: 4 h 34 min on this machine at `258fdbb` (run of record, tile run 11 and die run 18; both levels to GDS with the die's three ECO sessions in 3 h 44 min) |
 | `make check-scan-tile`, `check-scan-top` | scan shift simulation (Verilator) through every chain of the finished netlist, flop by flop |
 | `make check-xprop` | four-state reset simulation (Icarus) of the RTL and the netlists |
 | `make check-vt-tile`, `check-vt-top` | SLVT share of each level |
+| `make check-mutants-equivalent` | proves, with Yosys's equivalence passes, that the survivors of signoff's mutant draw that no input can expose change no output or register of their module (`scripts/prove_mutant.py`); `MUTANT_FAULT=1` proves a mutant that does change one, which fails |
 | `make check-floorplan-final`, `check-die-final` | utilization over the L, pins, chains, channels and grid of the finished levels |
 | `make check-flat-timing` | flat timing of the die with each tile's own netlist and parasitics, both modes, slow and fast |
 | `make flat-timing-views` | the same timing with the tile's views in place of its netlist, to compare the slack through each tile's port groups |
@@ -134,45 +141,42 @@ with pytest and docutils. The kit is ASAP7 as installed with OpenROAD-flow-scrip
 
 Release 1.2 (spare cells and metal-only changes) is open:
 
-- No run of record with spares at both levels. The first attempt at `9eaddde` (tile run 16, die
-  run 21, `runs/die-21-run-of-record.rst`) signed off the tile only. Its die missed setup at
-  `u_tile2/rst_n` (-21.3 ps after the ECO's first session, -17.7 ps after the third session's
-  sizing) and the views' 40 ps edge at six tiles' `rst_n` (45 to 88 ps after sizing), and the
-  ECO's third session then stopped on a pin without access point (DRT-1231) on an untouched
-  net. So the before-and-after table against release 1.1 has only the tile's column: setup
-  +27.9 ps and hold +9.4 ps (release 1.1: +22.9 and +8.0), 51.5% over the L (51.2%), 27,913
-  logic cells (27,192), peak stream 23.58 mW a tile (23.16), tile drop 0.302% VDD and 0.319% VSS
-  (0.306%, 0.283%), build 45 min (43). The die's cells, setup and hold, the flat timing, the
-  worst tile-input edge, the flat drop per rail and the build time of both levels are not
-  measured, and neither is the hand-off with spares.
-- The cause is the tile's input buffering under the fanout limit of 64 (tile run 15): global
-  placement's repair drove `rst_n` and `scan_en` into buffer trees that `buffer_ports` skips, so
-  the views gave `rst_n` 10.8 fF (1.0 fF in release 1.1) and the die strung the net through
-  repeaters placed 86 um away at the die's edge. The tile's placement now gives every data
-  input one held `BUFx2` (`c89c439`; on the placed tile both ports drive one `BUFx2` and
-  placement timing is unchanged), and the views fail on a data input over 1.5 fF (`bc03962`,
-  which fails on tile run 16). Tile run 17 (4 threads) built so gave `rst_n` 0.54 fF, and the die
-  on its views (die run 22, to global route) drives each `rst_n` from one buffer at the notch's
-  mouth again, with setup +11.8 ps and hold +10.0 ps after repair at global route (release 1.1's
-  design: +11.5 ps, +10.0 ps). But the held buffers of `c89c439` missed their supplies, since
-  `global_connect` skips a held cell: CI's supply check and tile run 17's sign-off (`grid`, `ir`)
-  failed on 274 pins. `2e5d630` joins them before holding them: tile run 18 built so (8 threads,
-  not a run of record) passes 27 of its 28 sign-off checks, `grid` and `ir` included, with setup
-  +26.2 ps and hold +10.0 ps at 51.5% over the L; only `record` fails, against release 1.1's
-  committed power (20.51 mW against 20.08 mW), since it ran without `--record`. The die has not
-  been built on it, and neither level has a run of record with the fix.
-- The failure showed two faults of the flow, now mended (`644592f`) but not yet exercised: the
-  die's sign-off step rebuilt the failed ECO and the ECO rule took the second session's database
-  as its base, and the third session had no retry for DRT-1231, which the first session has.
-- The tile's metal-only trial ran on tile run 16 (`runs/metal-eco-02.rst`): 4 nets routed with
-  every other net, cell and pin as in the base in 495 s, and `signoff/eco_trial_tile.toml` gave
-  SIGNOFF PASS (28 checks; `frozen` 0 changes, `nets_rerouted` 4, setup +27.8 ps, hold
-  +9.4 ps). Its base will change with the fix above, so it is not a trial of record. The die's
-  trial (`eco/trial_top`) and the flat timing of the changed tile have not run on a die with
-  spares, and the die's configuration for a tile change (`signoff/eco_tile_change_top.toml`)
-  waits for the first functional change.
+- No run of record with spares at both levels. The second attempt at `9e375c5` (tile run 19, die
+  run 23, `runs/die-23-run-of-record.rst`, 4 h 9 min to its end) signed off the tile and failed
+  the die's `electrical` check on one pin: `u_tile2/fig_data[54]` at 40.05 ps against 40 ps at
+  SS. The ECO's third session sized the 19 drivers over 36 ps on the routed wires, and routing
+  their nets again (with one DRT-1231 retry) moved this input from under 36 ps to 40.1 ps, which
+  the session printed and passed on. `116747b` makes the session size and route in rounds, at
+  most three, and fail if an input stays over 40 ps. Run on a copy of die run 23's finished
+  database, a round of it is recorded in the same record. The next run of record starts from it.
+- Before-and-after figures of that run against release 1.1 (its record has the table): tile setup
+  +26.2 ps and hold +10.0 ps (+22.9, +8.0), die +22.6 ps and +8.5 ps (+19.3, +4.8), flat setup
+  +25.6 ps and hold +8.4 ps between registers (+3.0, +6.3), worst tile-input edge 40.1 ps on the
+  flow's extraction (39.5), 51.5% over the L (51.2%), 27,916 tile and 11,552 top logic cells
+  (27,192, 11,361), 234,880 die instances (228,897), `peak_windows` 23.58 mW a tile (23.16), flat
+  drop 1.563% VDD and 1.257% VSS at 1.25 times the peak (1.507%, 1.252%), tile build 47 min and
+  die build 2 h 41 min. These are figures of a die that is not signed off.
+- The die's third session's router ended with 244 violations of its own, nearly all spacing
+  between supply wiring and clock nets on the tree's double-spacing rule; sign-off's `drc` and
+  `routing` pass on that GDS. The first session's route ends with none.
+- The die's metal-only trial (`eco/trial_top`) failed on die run 23: its sink, the nearest spine
+  register with 100 ps of slack, stood 317 um from the group, and the held-wire route left a
+  corner spacing to a held neighbour on M3 after three routes; no net was changed, since the
+  stage stops before it writes (`runs/metal-eco-03.rst`). The trial needs a sink near its group.
+  The tile's trial on tile run 19 passed its full sign-off (SIGNOFF PASS, 28 checks; `frozen` 0
+  changes, `nets_rerouted` 4, setup +26.2 ps and hold +10.0 ps; through the sink 225.9 to 168.7 ps
+  of setup, 724 s), but no trial is of record until the run is. The flat timing of the changed
+  tile (`make metal-eco-flat-timing`) has not run, and the die's configuration for a tile change
+  (`signoff/eco_tile_change_top.toml`) waits for the first functional change.
 - The tile's repair margins stand at 13 ps for setup and 12 ps for hold (10 and 10 in release
   1.1), which took 358 more hold buffers than release 1.1 (838 against 480).
+- The die's draw of mutants leaves one survivor in every run of its function checks: mutant 17,
+  bit 12 of `end_row` stuck at 0 in the row clip's `end_row > k` (`tile_intake`). With
+  `first_row <= k` and an 8-bit height, `end_row` is under 4,096 whenever it is positive, so the
+  bit is set only on a negative `end_row`, which stays negative without it: no input can expose
+  the mutant, and no test can catch it. `make check-mutants-equivalent` (a CI step) proves with
+  Yosys's equivalence passes that it changes no output or register of `tile_intake`, and fails
+  with bit 0 in its place. Signoff's own proof does not decide it within its minute at the die.
 
 Release 1.1 (`258fdbb`) passes every sign-off check at both levels in its run of record (tile run
 11, die run 18). What remains of it are weaknesses, not misses:
