@@ -56,10 +56,12 @@ proc pin_slacks {pin} {
   return $slacks
 }
 
-# Trial sink: the flop data pin nearest a spare, on a register whose name matches one of the
-# patterns, with the margin of setup slack
-proc trial_sink {spare margin_ps patterns} {
+# Trial sink: the flop data pin nearest a spare, within max_um (Manhattan), on a register whose
+# name matches one of the patterns, with the margin of setup slack. A far sink drags both nets
+# along the held wires: on die run 23 one 317 um away left a spacing violation after three routes.
+proc trial_sink {spare margin_ps max_um patterns} {
   lassign [[$::block findInst $spare] getLocation] spare_x spare_y
+  set max_distance [expr {$max_um * [$::block getDbUnitsPerMicron]}]
   set candidates {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
@@ -71,7 +73,10 @@ proc trial_sink {spare margin_ps patterns} {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         lassign [$inst getLocation] x y
-        lappend candidates [list [expr {abs($x - $spare_x) + abs($y - $spare_y)}] $name/D]
+        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+        if {$distance <= $max_distance} {
+          lappend candidates [list $distance $name/D]
+        }
         break
       }
     }
@@ -83,13 +88,13 @@ proc trial_sink {spare margin_ps patterns} {
       return $pin
     }
   }
-  error "metal_eco: no data pin of $patterns with $margin_ps ps of setup slack"
+  error "metal_eco: no data pin of $patterns within $max_um um of $spare with $margin_ps ps of setup slack"
 }
 
 # Trial change: pass the net into the trial sink through the group's two spare inverters, which
 # restore its polarity, so the function is unchanged. The new nets take the prefix's name.
-proc trial_inverter_pair {group margin_ps patterns prefix} {
-  set sink [trial_sink spare_${group}_inv0 $margin_ps $patterns]
+proc trial_inverter_pair {group margin_ps max_um patterns prefix} {
+  set sink [trial_sink spare_${group}_inv0 $margin_ps $max_um $patterns]
   set net [get_nets -of_objects [get_pins $sink]]
   set tie [get_nets -of_objects [get_pins spare_${group}_inv0/A]]
   puts "metal_eco: trial sink $sink on [get_full_name $net], through spare_${group}_inv0 and inv1"
