@@ -151,6 +151,12 @@ the tree's double-spacing rule, which sign-off's ``drc`` against the kit's
 deck does not flag (its routing check notes that such nets are held to the
 LEF's spacing); the first session's route ended with none.
 
+The finished die of this run with its 12 spare groups boxed (M1 and M2
+dimmed; ``scripts/layout_png.py`` with ``-rd def=``, from die run 23's
+``6_final.gds`` and ``6_final.def``):
+
+.. image:: die-23-spares.png
+
 Fix
 ---
 
@@ -160,3 +166,24 @@ the drivers of the inputs still over 40 ps after the routing and routes
 their nets again; the session fails if an input stays over 40 ps, so that
 such a die can no longer reach sign-off. The ECO's detailed routes also
 print the router's leftover violations.
+
+Die run 23r: the fixed session on die run 23's finished die
+-----------------------------------------------------------
+
+The third session at ``116747b`` ran once more, alone, on a copy of die run
+23's finished database (its ``6_final.odb`` and ``6_final.spef``, tile run
+19's views), in a checkout of ``116747b`` with a build folder of its own, on
+12 threads. It is therefore a fourth ECO session on that die, not the
+flow's own sequence, and not a run of record. Its first round sized the
+drivers of the 6 inputs over 36 ps on the routed wires, ``u_tile2/fig_data[54]``
+among them, and routed their 12 nets again; none was over 40 ps after the
+routing, so it needed no second round (2,188 s)::
+
+   timing: 6_resize_before setup WNS 22.6 ps TNS 0.0 ps (slow), hold WNS 9.6 ps (fast)
+   eco_resize: u_tile2/fig_data[54] at 40.1 ps, driver load_slew6603 from BUFx3_ASAP7_75t_L to BUFx4f_ASAP7_75t_L, now 33.4 ps
+   eco_resize: round 1: 6 cells resized, 12 nets routed again
+   eco_resize: the detailed router left 0 violations (build/rast_top/reports/6_resize_drc.rpt)
+   timing: 6_resize_after setup WNS 22.6 ps TNS 0.0 ps (slow), hold WNS 9.4 ps (fast)
+   eco_resize: round 1: 0 tile inputs over 40 ps after the routing
+
+SIGNOFF_23R

@@ -11,7 +11,8 @@ spare inverters, which restore its polarity, so the function is unchanged.
 The stage ran on 4 threads. The die of that run missed its sign-off by
 0.05 ps of slew at one tile input, so the run is not a run of record and
 neither trial is a trial of record. The tile's trial passed its full
-sign-off; the die's trial failed in its routing.
+sign-off; the die's trial failed in its routing with a sink 317 um from its
+group, and routed clean at ``23ccd41``, which bounds the sink's distance.
 
 The tile: ``eco/trial_tile``
 ----------------------------
@@ -137,27 +138,52 @@ the die's own checks)::
    Error: metal_eco.tcl, 353 metal_eco: the changed nets still have violations after 3 routes
 
 The sink ``tile_fig_data[26]`` stands at x = 80.1 um, and group ``g03`` at
-x = 397.1 um: the change takes the nearest register of its name patterns
-(``u_figure_spine.*``, ``tile_fig_data*``) with 100 ps of setup slack, and
-none stands near ``g03`` in this die, so both the sink's old net and the
-restored net run some 317 um along the spine, across its densest M2 and M3
-tracks, where every other wire is held as special wiring; the scratch
-session's router placed the new wires and only its checker afterwards saw
-the corner spacing to a held neighbour. On the development copy of release
-1.1's die the same trial routed its 3 nets clean
-(``runs/metal-eco-01.rst``) with a sink beside its group. No other net
-moved: the stage stops before it splices or writes anything. The die's
-trial therefore has no sign-off, no flat timing and no picture, and remains
-open. The next attempt needs a sink within a few microns of its group: a
-group beside spine registers of the patterns, or a distance bound in the
-sink's choice that fails the change rather than take a far sink. The
-trial's choice of sink is part of the trial, not of the design, so either is
-a change to ``eco/trial_top/change.tcl`` or to ``trial_inverter_pair``.
+x = 397.1 um: the change took the nearest register of its name patterns
+(``u_figure_spine.*``, ``tile_fig_data*``) with 100 ps of setup slack, with
+no bound on the distance, so both the sink's old net and the restored net
+ran some 317 um along the spine, across its densest M2 and M3 tracks, where
+every other wire is held as special wiring; the scratch session's router
+placed the new wires and only its checker afterwards saw the corner spacing
+to a held neighbour. No other net moved: the stage stops before it splices
+or writes anything.
+
+``23ccd41`` bounds the sink to 25 um from its group (Manhattan), failing the
+change if none qualifies, and lets the die's trial take any register of the
+top, all of which stand in the spine. In the same checkout moved to
+``23ccd41``, on the same die, the trial took the reset register of
+``u_tile3``, 5.3 um from the group, and routed clean in its first route
+(the detailed router's passes: 6, 1, 1, 0 violations)::
+
+   metal_eco: trial sink tile_reset_n\[3\]$_DFF_P_/D on net6709, through spare_g03_inv0 and inv1
+   metal_eco: changed net net6709: spare_g03_inv0/A {tile_reset_n\[7\]$_DFF_P_/D} wire6725/Y
+   metal_eco: changed net eco_trial_top_inverted: spare_g03_inv0/Y spare_g03_inv1/A
+   metal_eco: changed net eco_trial_top_restored: spare_g03_inv1/Y {tile_reset_n\[3\]$_DFF_P_/D}
+   metal_eco: 4 changed nets
+   metal_eco_route: 11607 nets held as 239296 special shapes, 4 nets to route
+   metal_eco_route: wrote build/eco/trial_top/6_routed_wires.txt in 203 s
+   metal_eco: route 1 of the changed nets, 0 violations on them
+   metal_eco: as in build/rast_top/6_final.def: 11607 other nets, 61977 cells, 299 pins, 2 supply nets
+   metal_eco: design setup WNS 22.6 ps before, 22.6 ps after; hold WNS 9.6 ps before, 9.6 ps after
+   metal_eco: through tile_reset_n[3]$_DFF_P_/D setup 456.2 -> 426.8 ps, hold 151.0 -> 169.4 ps
+   metal_eco: tile inputs over 40 ps: 1 before, 1 after
+   metal_eco: the GDS differs from the signed-off one in 355 shapes: M1 6, M2 99, V1 20, V2 55, M3 97, V3 9, M4 28, V4 7, M5 21, V5 6, M6 7
+   metal_eco: 4 nets changed in 444 s
+   metal-eco: trial_top on rast_top took 447 s
+
+The sink's old net also feeds ``tile_reset_n[7]`` from ``wire6725`` at
+x = 281.7 um, so that net's wiring from x = 281 um to the group was routed
+again with it. The one tile input over 40 ps before and after is the base's
+``u_tile2/fig_data[54]``. The touched region, 275 to 405 um by 80 to 98 um,
+with the groups boxed in yellow and the 181 new shapes inside the box that
+differ from the base outlined in white:
+
+.. image:: metal-eco-03-top.png
+
+SIGNOFF_TOP_TRIAL
 
 Not run
 -------
 
-- The die's trial past its routing, and with it ``signoff/eco_trial_top.toml``.
 - ``make metal-eco-flat-timing ECO=trial_tile``: the die of the same run is
   not signed off, and the time went to the die's fix
   (``runs/die-23-run-of-record.rst``).

@@ -88,7 +88,12 @@ for {set round 1} {$round <= 3} {incr round} {
   eco_detailed_route $build/reports/6_resize_drc.rpt eco_resize
   fill_rows
 
-  # Extract the routed database, for the next round, the report and the finished SPEF
+  # Write the finished views, and then extract the written database, for the next round, the
+  # report and the finished SPEF. The first round keeps the order of the session before rounds
+  # (write, stream, extract): die run 23r, which extracted before writing, gave a database whose
+  # sign-off failed routing and lvs, and the extraction's rewrite of the wires is the suspect.
+  eco_write_finished
+  source $::env(FLOW_DIR)/$::env(BLOCK)/gds.tcl
   read_extraction $build/6_final.spef 6_resize_after
   set left [tile_inputs_over $limit_ps]
   puts [format "eco_resize: round %d: %d tile inputs over %.0f ps after the routing" $round [llength $left] $limit_ps]
@@ -102,7 +107,3 @@ for {set round 1} {$round <= 3} {incr round} {
 if {[llength $left] > 0} {
   error "eco_resize: [llength $left] tile inputs over [format %.0f $limit_ps] ps after $round rounds"
 }
-
-# Write the finished views
-eco_write_finished
-source $::env(FLOW_DIR)/$::env(BLOCK)/gds.tcl

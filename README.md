@@ -40,8 +40,9 @@ GDS, whose sign-off passed 28 of 29 checks: `electrical` failed on one tile inpu
 reported and let pass. The die's other figures are above release 1.1's (setup +22.6 ps, hold
 +8.5 ps; flat setup +25.6 ps and hold +8.4 ps between registers). The session now sizes and routes
 in rounds and fails rather than pass such a pin on (`116747b`). The tile's metal-only trial on
-tile run 19 passed its full sign-off; the die's trial failed in its routing
-(`runs/metal-eco-03.rst`). The figures below remain those of release 1.1 unless a row names
+tile run 19 passed its full sign-off; the die's trial failed in its routing with a sink 317 um
+from its group, and routed clean once the sink was bounded to 25 um (`23ccd41`,
+`runs/metal-eco-03.rst`). The figures below remain those of release 1.1 unless a row names
 another run.
 
 The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
@@ -159,10 +160,12 @@ Release 1.2 (spare cells and metal-only changes) is open:
 - The die's third session's router ended with 244 violations of its own, nearly all spacing
   between supply wiring and clock nets on the tree's double-spacing rule; sign-off's `drc` and
   `routing` pass on that GDS. The first session's route ends with none.
-- The die's metal-only trial (`eco/trial_top`) failed on die run 23: its sink, the nearest spine
-  register with 100 ps of slack, stood 317 um from the group, and the held-wire route left a
-  corner spacing to a held neighbour on M3 after three routes; no net was changed, since the
-  stage stops before it writes (`runs/metal-eco-03.rst`). The trial needs a sink near its group.
+- The die's metal-only trial (`eco/trial_top`) failed on die run 23 as first written: its sink,
+  the nearest spine register with 100 ps of slack, stood 317 um from the group, and the held-wire
+  route left a corner spacing to a held neighbour on M3 after three routes; no net was changed,
+  since the stage stops before it writes. `23ccd41` bounds the sink to 25 um from its group; the
+  trial then took `tile_reset_n[3]`, 5.3 um away, and routed its 4 nets clean in 447 s with
+  every other net, cell and pin as in the base (`runs/metal-eco-03.rst`).
   The tile's trial on tile run 19 passed its full sign-off (SIGNOFF PASS, 28 checks; `frozen` 0
   changes, `nets_rerouted` 4, setup +26.2 ps and hold +10.0 ps; through the sink 225.9 to 168.7 ps
   of setup, 724 s), but no trial is of record until the run is. The flat timing of the changed
