@@ -186,4 +186,26 @@ routing, so it needed no second round (2,188 s)::
    timing: 6_resize_after setup WNS 22.6 ps TNS 0.0 ps (slow), hold WNS 9.4 ps (fast)
    eco_resize: round 1: 0 tile inputs over 40 ps after the routing
 
-SIGNOFF_23R
+``signoff run signoff/rast_top.toml -j 10`` on that database (own output
+folder, no ``--record``): ``electrical`` now passes (13 of 13), and
+``slack`` and ``equiv`` pass, but ``routing`` and ``lvs`` fail::
+
+   PASS  electrical   13 of 13 items passed, 65 s
+   PASS  slack        30 of 30 items passed, 67 s
+   PASS  equiv        6 of 6 items passed, 96 s
+   FAIL  lvs          6 of 7 items passed, 674 s
+           fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 9.114 96.237 um, on M2 at 13.116 96.543 um
+   FAIL  routing      4 of 14 items passed, 716 s
+           fail rules/Corner_Spacing/M3: 908 in .../routing/violations.txt: _0001_ and u_pixel_gather.g_lane[7].u_queue.in_data[5] at 435.663 98.217 um, ...
+           fail rules/Min_Area/M2: 9218 in .../routing/violations.txt: _0004_ at 436.833 99.945 um, ...
+
+In all 1,306 corner spacings (M2 to M6) and 10,943 minimum areas (M2 to
+M6), though the session's own router left none. The cause was not found in
+this session. The one order that differs from the session before rounds is
+that the rounds extracted the database before writing and streaming it,
+while the session before wrote, streamed and then extracted; OpenROAD's
+extraction orders each net's wire in the database, and that is the suspect,
+not a proven cause. ``453ef13`` restores the old order in every round
+(write, stream, extract), so a first round is the session that die runs 18
+and 23 ran. The fixed session has not been run again, and the next run of
+record is the test of both changes.

@@ -39,7 +39,7 @@ GDS, whose sign-off passed 28 of 29 checks: `electrical` failed on one tile inpu
 `u_tile2/fig_data[54]`, at 40.05 ps against the views' 40 ps, which the ECO's third session had
 reported and let pass. The die's other figures are above release 1.1's (setup +22.6 ps, hold
 +8.5 ps; flat setup +25.6 ps and hold +8.4 ps between registers). The session now sizes and routes
-in rounds and fails rather than pass such a pin on (`116747b`). The tile's metal-only trial on
+in rounds and fails rather than pass such a pin on (`116747b`, `453ef13`); not yet run in the flow. The tile's metal-only trial on
 tile run 19 passed its full sign-off; the die's trial failed in its routing with a sink 317 um
 from its group, and routed clean once the sink was bounded to 25 um (`23ccd41`,
 `runs/metal-eco-03.rst`). The figures below remain those of release 1.1 unless a row names
@@ -148,8 +148,13 @@ Release 1.2 (spare cells and metal-only changes) is open:
   SS. The ECO's third session sized the 19 drivers over 36 ps on the routed wires, and routing
   their nets again (with one DRT-1231 retry) moved this input from under 36 ps to 40.1 ps, which
   the session printed and passed on. `116747b` makes the session size and route in rounds, at
-  most three, and fail if an input stays over 40 ps. Run on a copy of die run 23's finished
-  database, a round of it is recorded in the same record. The next run of record starts from it.
+  most three, and fail if an input stays over 40 ps. Run alone on a copy of die run 23's
+  finished database (die run 23r), one round sized `fig_data[54]`'s driver and left no input over
+  40 ps, and sign-off's `electrical`, `slack` and `equiv` passed on it, but `routing` (1,306 corner
+  spacings, 10,943 minimum areas) and `lvs` (2 wires missing from the GDS) failed, though the
+  session's router left no violation. The cause is not found; that version extracted before it
+  wrote the database, unlike the session before, and `453ef13` restores the old order (write,
+  stream, extract) in every round. Neither change has run in the flow's own sequence yet.
 - Before-and-after figures of that run against release 1.1 (its record has the table): tile setup
   +26.2 ps and hold +10.0 ps (+22.9, +8.0), die +22.6 ps and +8.5 ps (+19.3, +4.8), flat setup
   +25.6 ps and hold +8.4 ps between registers (+3.0, +6.3), worst tile-input edge 40.1 ps on the
