@@ -108,6 +108,22 @@ and the base GDS as ``-rd base=``):
 
 .. image:: metal-eco-03-tile.png
 
+Flat timing of the changed tile
+-------------------------------
+
+``make metal-eco-flat-timing ECO=trial_tile`` timed die run 23 flat with the
+changed tile's netlist and SPEF in all eight places (``scripts/flat_timing.tcl``),
+in both modes at SS and FF. Every check passes, with the same worst slacks
+as die run 23 with tile run 19 (``runs/die-23-run-of-record.rst``), since the
+changed path has 168.7 ps of setup and is not the worst::
+
+   flat: pass func slow setup between registers, worst 25.6 ps to binned_valid$_SDFFE_PN0P_/D
+   flat: pass func slow hold between registers, worst 29.7 ps to u_figure_spine.relay_data[66]$_DFF_P_/SI
+   flat: pass func fast setup between registers, worst 408.0 ps to u_tile0/u_pop.g_tree[0].quarter_count[18]$_DFF_P_/D
+   flat: pass func fast hold between registers, worst 8.4 ps to packet_data[69]$_DFFE_PP_/SI
+   flat: pass shift slow hold between registers, worst 29.7 ps to u_figure_spine.relay_data[66]$_DFF_P_/SI
+   flat: pass shift fast hold between registers, worst 8.4 ps to packet_data[69]$_DFFE_PP_/SI
+
 The die: ``eco/trial_top``
 --------------------------
 
@@ -184,9 +200,6 @@ SIGNOFF_TOP_TRIAL
 Not run
 -------
 
-- ``make metal-eco-flat-timing ECO=trial_tile``: the die of the same run is
-  not signed off, and the time went to the die's fix
-  (``runs/die-23-run-of-record.rst``).
 - The die's configuration for a tile change
   (``signoff/eco_tile_change_top.toml``), which waits for the first
   functional change.

@@ -173,8 +173,9 @@ Release 1.2 (spare cells and metal-only changes) is open:
   every other net, cell and pin as in the base (`runs/metal-eco-03.rst`).
   The tile's trial on tile run 19 passed its full sign-off (SIGNOFF PASS, 28 checks; `frozen` 0
   changes, `nets_rerouted` 4, setup +26.2 ps and hold +10.0 ps; through the sink 225.9 to 168.7 ps
-  of setup, 724 s), but no trial is of record until the run is. The flat timing of the changed
-  tile (`make metal-eco-flat-timing`) has not run, and the die's configuration for a tile change
+  of setup, 724 s), and the die timed flat with the changed tile passes in both modes with die
+  run 23's slacks (`make metal-eco-flat-timing`), but no trial is of record until the run is. The
+  die's configuration for a tile change
   (`signoff/eco_tile_change_top.toml`) waits for the first functional change.
 - The tile's repair margins stand at 13 ps for setup and 12 ps for hold (10 and 10 in release
   1.1), which took 358 more hold buffers than release 1.1 (838 against 480).
