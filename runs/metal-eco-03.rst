@@ -195,7 +195,34 @@ differ from the base outlined in white:
 
 .. image:: metal-eco-03-top.png
 
-SIGNOFF_TOP_TRIAL
+Sign-off of the change, ``signoff run signoff/eco_trial_top.toml -j 6 --out
+build/eco/trial_top/signoff`` (every check, without ``--record``)::
+
+   PASS  frozen       4 of 4 items passed, 84 s
+   FAIL  electrical   11 of 13 items passed, 91 s
+           fail slew/func/SS: 1 pins over; worst u_tile2/fig_data[54] 0.04007 ns (at most 0.04)
+   PASS  equiv        6 of 6 items passed, 91 s
+   PASS  slack        30 of 30 items passed, 94 s
+   PASS  routing      5 of 5 items passed, 488 s
+   PASS  drc          3 of 3 items passed, 2743 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rast_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        4 of 4 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for eco_trial_top: run once with --record, and commit it
+   SIGNOFF FAIL eco_trial_top (not signed off): 28 passed; failed: electrical, levels, record; not applicable: antenna, rebuilt, faults
+
+``frozen`` passes with 0 changes to the base layers, pins, outline and clock
+tree, and 0 cells added, removed, resized or moved; ``nets_rerouted`` is 4,
+the trial's own nets (goal at most 4); setup +22.6 ps and hold +8.5 ps, as
+the base. The three failures are not the change's: ``electrical`` is the
+base's own miss (die run 23's ``u_tile2/fig_data[54]``, 40.07 ps here
+against 40.05 ps on the base); ``levels`` found no sign-off of the tile
+under this checkout's build folder, which held only links to the run's
+level folders; ``record`` needs a first ``--record`` run, which was left
+out because the base is not signed off. Its power figure (7.68 mW) leaves
+the tiles out for the same reason as ``levels``. The change is therefore
+not signed off.
 
 Not run
 -------

@@ -95,7 +95,8 @@ tile build (8 passed, 0 failed each time). On a clean clone of `9e375c5` beside 
 failed once in 13 min 56 s (7 passed, 1 failed): signoff's mutant runs for the tile could not
 start one bench (`prlimit: failed to execute ... Text file busy`), a fault of the command's own
 run, not of a check; on one of `93673db`, with the proof of mutant 17 as a ninth step, it took
-13 min 53 s (9 passed, 0 failed). The tile's CI step also runs the spare check, and judges every
+13 min 53 s (9 passed, 0 failed), and on one of `41b4266` beside a die sign-off, 16 min 9 s (9
+passed, 0 failed). The tile's CI step also runs the spare check, and judges every
 endpoint in `shift`, and `check-mutants-equivalent` proves the die's equivalent survivor.
 
 | Command | What it does |
@@ -170,7 +171,10 @@ Release 1.2 (spare cells and metal-only changes) is open:
   route left a corner spacing to a held neighbour on M3 after three routes; no net was changed,
   since the stage stops before it writes. `23ccd41` bounds the sink to 25 um from its group; the
   trial then took `tile_reset_n[3]`, 5.3 um away, and routed its 4 nets clean in 447 s with
-  every other net, cell and pin as in the base (`runs/metal-eco-03.rst`).
+  every other net, cell and pin as in the base; its sign-off passed `frozen` (0 changes),
+  `equiv`, `slack`, `routing`, `drc` and `lvs` with `nets_rerouted` 4, and failed on the base's
+  slew pin, on `levels` (no tile sign-off in that checkout's build folder) and on `record` (no
+  first `--record` row), so it is not signed off (`runs/metal-eco-03.rst`).
   The tile's trial on tile run 19 passed its full sign-off (SIGNOFF PASS, 28 checks; `frozen` 0
   changes, `nets_rerouted` 4, setup +26.2 ps and hold +10.0 ps; through the sink 225.9 to 168.7 ps
   of setup, 724 s), and the die timed flat with the changed tile passes in both modes with die
