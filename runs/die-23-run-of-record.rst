@@ -203,8 +203,8 @@ In all 1,306 corner spacings (M2 to M6) and 10,943 minimum areas (M2 to
 M6), though the session's own router left none. Of the 28 checks, 23 had passed
 when the sign-off was stopped, after ``routing`` and ``lvs`` had failed;
 ``drc``, ``mutants``, ``levels`` and ``goals`` had not ended and are
-not results. The cause was not found in
-this session. The one order that differs from the session before rounds is
+not results. The cause is not
+found. The one order that differs from the session before rounds is
 that the rounds extracted the database before writing and streaming it,
 while the session before wrote, streamed and then extracted; OpenROAD's
 extraction orders each net's wire in the database, and that is the suspect,
