@@ -91,3 +91,5 @@ tile-19,rast_tile,signoff,26.2,0,10.0,0,0,4022.9,27916,51.5,second attempt at th
 die-23,rast_top,signoff,22.6,0,8.5,0,0,1847.3,11552,,second attempt at the release 1.2 run of record at 9e375c5 on tile run 19's views; die to GDS in 2 h 41 min; SIGNOFF FAIL on electrical only: u_tile2/fig_data[54] slew 40.05 ps against 40 ps after the ECO's third session; flat func +25.6 ps setup +8.4 ps hold; flat drop 1.563/1.257%
 metal-eco-03,rast_tile,eco,26.2,0,10.0,0,0,4022.9,,51.5,tile trial eco/trial_tile on tile run 19: 4 nets routed with all other nets held in 724 s; SIGNOFF PASS 28 checks with frozen 0 changes and nets_rerouted 4; sink setup 225.9 to 168.7 ps
 metal-eco-03t,rast_top,eco,,,,,,,,,die trial eco/trial_top on die run 23: sink 317 um from group g03; held-wire route left one M3 corner spacing to a held net after three routes; stage failed before writing
+die-23r,rast_top,eco,22.6,0,9.4,,,,,,third ECO session with rounds (116747b) run alone on a copy of die run 23's finished die: one round sized 6 drivers and routed 12 nets; no tile input over 40 ps and the router left 0 violations; sign-off passed electrical slack and equiv but failed routing (1306 corner spacings and 10943 minimum areas) and lvs (2 wires missing from the GDS); stopped before drc
+metal-eco-03t2,rast_top,eco,22.6,0,8.5,,,,,,die trial eco/trial_top at 23ccd41 on die run 23 with its sink bounded to 25 um (tile_reset_n[3] 5.3 um away): 4 nets routed clean in 447 s; sign-off frozen 0 changes nets_rerouted 4 equiv slack routing drc lvs pass; fails electrical (the base's pin) levels (no tile report in that checkout) and record

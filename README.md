@@ -39,7 +39,8 @@ GDS, whose sign-off passed 28 of 29 checks: `electrical` failed on one tile inpu
 `u_tile2/fig_data[54]`, at 40.05 ps against the views' 40 ps, which the ECO's third session had
 reported and let pass. The die's other figures are above release 1.1's (setup +22.6 ps, hold
 +8.5 ps; flat setup +25.6 ps and hold +8.4 ps between registers). The session now sizes and routes
-in rounds and fails rather than pass such a pin on (`116747b`, `453ef13`); not yet run in the flow. The tile's metal-only trial on
+in rounds and fails rather than pass such a pin on (`116747b`, `453ef13`); not yet run in the flow.
+`signoff/pending` lists that miss, one row for each mode, until a run of record passes it. The tile's metal-only trial on
 tile run 19 passed its full sign-off; the die's trial failed in its routing with a sink 317 um
 from its group, and routed clean once the sink was bounded to 25 um (`23ccd41`,
 `runs/metal-eco-03.rst`). The figures below remain those of release 1.1 unless a row names
