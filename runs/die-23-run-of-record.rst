@@ -151,6 +151,12 @@ the tree's double-spacing rule, which sign-off's ``drc`` against the kit's
 deck does not flag (its routing check notes that such nets are held to the
 LEF's spacing); the first session's route ended with none.
 
+The finished tile of this run with its 20 spare groups boxed (M1 and M2
+dimmed; ``scripts/layout_png.py`` with ``-rd def=``, from tile run 19's
+``6_final.gds`` and ``6_final.def``):
+
+.. image:: tile-19-spares.png
+
 The finished die of this run with its 12 spare groups boxed (M1 and M2
 dimmed; ``scripts/layout_png.py`` with ``-rd def=``, from die run 23's
 ``6_final.gds`` and ``6_final.def``):
