@@ -174,8 +174,7 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/5_route.odb
 # failed ECO leaves its sessions' 6_final.odb behind, which must never become the next base (die
 # run 21 restarted its ECO from the second session's database so, before this rule).
 # Its second session (eco_write.tcl) applies the changes chosen after the extraction, and a block's
-# eco_resize.tcl then sizes cells on the routed wires and routes only their nets again, in up to
-# three rounds, a session each, until no tile input is over the limit.
+# eco_resize.tcl then sizes cells on the routed wires and routes only their nets again.
 eco: $(BUILD_DIR)/6_eco.done
 $(BUILD_DIR)/6_eco.done: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.stamp $(BUILD_DIR)/5_route.odb \
     $(addprefix $(FLOW_DIR)/lib/,eco.tcl eco_write.tcl eco_cells.tcl) $(wildcard $(addprefix $(FLOW_DIR)/$(BLOCK)/,eco.tcl eco_resize.tcl tile_inputs.tcl))
@@ -184,14 +183,7 @@ $(BUILD_DIR)/6_eco.done: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.stamp $(B
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/$(BLOCK)/eco.tcl,6_eco)
 	$(call run_stage,$(OPENROAD) $(FLOW_DIR)/lib/eco_write.tcl,6_eco_write)
 	if [ -f $(FLOW_DIR)/$(BLOCK)/eco_resize.tcl ]; then \
-	  for round in 1 2 3; do \
-	    rm -f $(BUILD_DIR)/6_resize_left.txt; \
-	    ECO_RESIZE_ROUND=$$round $(call run_stage,$(OPENROAD) $(FLOW_DIR)/$(BLOCK)/eco_resize.tcl,6_eco_resize_$$round); \
-	    left=$$(cat $(BUILD_DIR)/6_resize_left.txt) || exit 1; \
-	    echo "eco: round $$round of eco_resize.tcl left $$left tile inputs over the limit"; \
-	    if [ "$$left" = 0 ]; then break; fi; \
-	  done; \
-	  if [ "$$left" != 0 ]; then echo "eco: $$left tile inputs over the limit after 3 rounds"; exit 1; fi; fi
+	  $(call run_stage,$(OPENROAD) $(FLOW_DIR)/$(BLOCK)/eco_resize.tcl,6_eco_resize); fi
 	if [ -f $(FLOW_DIR)/$(BLOCK)/abstract.tcl ]; then $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory BLOCK=$(BLOCK) views; fi
 	touch $@
 

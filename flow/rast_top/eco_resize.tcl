@@ -52,63 +52,58 @@ proc size_tile_input_drivers {items target_ps sizes} {
   return $sized
 }
 
-# Rounds, one session each: the first sizes every driver over the target; routing the changed
-# nets again can move another input's edge (die run 23: u_tile2/fig_data[54] came out at 40.1 ps
-# after a round that had not sized it), so each later round sizes the drivers of the inputs still
-# over the limit, to the target, and routes their nets again. The make rule runs up to three
-# rounds (ECO_RESIZE_ROUND) and fails if an input stays over the limit. Each round is a session of
-# its own, which opens the database that the round before wrote and reads its SPEF, because the
-# extraction drops the router's patches in the session's database: a database written after it
-# fails sign-off's routing and lvs (die run 16, and die run 23r, whose one session extracted and
-# then wrote), and a second round in the same session would write such a database.
-set round [expr {[info exists ::env(ECO_RESIZE_ROUND)] ? $::env(ECO_RESIZE_ROUND) : 1}]
-set left [tile_inputs_over [expr {$round == 1 ? $target_ps : $limit_ps}]]
+# Rounds: the first sizes every driver over the target; routing the changed nets again can move
+# another input's edge (die run 23: u_tile2/fig_data[54] came out at 40.1 ps after a round that
+# had not sized it), so each later round sizes the drivers of the inputs still over the limit, to
+# the target, and routes their nets again. The session fails if an input stays over the limit.
+set left [tile_inputs_over $target_ps]
+for {set round 1} {$round <= 3} {incr round} {
+  # Note every cell's master and place, and follow the changes in the global route from here on
+  set before [eco_begin]
+  set sized [size_tile_input_drivers $left $target_ps $sizes]
+  report_stage_timing 6_resize_sized
 
-# Note every cell's master and place, and follow the changes in the global route from here on
-set before [eco_begin]
-set sized [size_tile_input_drivers $left $target_ps $sizes]
-report_stage_timing 6_resize_sized
+  # Legalise with the unchanged cells locked, so that only the resized cells move
+  set changed [eco_legalise_changed $before]
 
-# Legalise with the unchanged cells locked, so that only the resized cells move
-set changed [eco_legalise_changed $before]
-
-# Route the nets of the changed cells again, around every other wire
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+  # Route the nets of the changed cells again, around every other wire
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
     }
   }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco_resize: round $round: [llength $changed] cells resized, [dict size $nets] nets routed again"
+  global_connect
+  global_route -end_incremental
+  eco_detailed_route $build/reports/6_resize_drc.rpt eco_resize
+  fill_rows
+
+  # Write the finished views, and then extract the written database, for the next round, the
+  # report and the finished SPEF. The first round keeps the order of the session before rounds
+  # (write, stream, extract): die run 23r, which extracted before writing, gave a database whose
+  # sign-off failed routing and lvs, and the extraction's rewrite of the wires is the suspect.
+  eco_write_finished
+  source $::env(FLOW_DIR)/$::env(BLOCK)/gds.tcl
+  read_extraction $build/6_final.spef 6_resize_after
+  set left [tile_inputs_over $limit_ps]
+  puts [format "eco_resize: round %d: %d tile inputs over %.0f ps after the routing" $round [llength $left] $limit_ps]
+  foreach item $left {
+    puts [format "eco_resize: %s at %.1f ps" [get_full_name [lindex $item 0]] [lindex $item 2]]
+  }
+  if {[llength $left] == 0 || $sized == 0} {
+    break
   }
 }
-puts "eco_resize: round $round: [llength $changed] cells resized, [dict size $nets] nets routed again"
-global_connect
-global_route -end_incremental
-eco_detailed_route $build/reports/6_resize_drc_$round.rpt eco_resize
-fill_rows
-
-# Write and stream the finished views, and only then extract, for the report, the finished SPEF
-# and the next round's edges
-eco_write_finished
-source $::env(FLOW_DIR)/$::env(BLOCK)/gds.tcl
-read_extraction $build/6_final.spef 6_resize_after
-set left [tile_inputs_over $limit_ps]
-puts [format "eco_resize: round %d: %d tile inputs over %.0f ps after the routing" $round [llength $left] $limit_ps]
-foreach item $left {
-  puts [format "eco_resize: %s at %.1f ps" [get_full_name [lindex $item 0]] [lindex $item 2]]
-}
-
-# Tell the make rule how many inputs are left; a round that sized nothing cannot mend them
-set file [open $build/6_resize_left.txt w]
-puts $file [llength $left]
-close $file
-if {[llength $left] > 0 && $sized == 0} {
-  error "eco_resize: [llength $left] tile inputs over [format %.0f $limit_ps] ps, and round $round sized no driver"
+if {[llength $left] > 0} {
+  error "eco_resize: [llength $left] tile inputs over [format %.0f $limit_ps] ps after $round rounds"
 }
