@@ -235,6 +235,11 @@ the covering tests and runs are recorded in runs/.
        failed in its routing: its sink stood 317 um from its group, and the
        held-wire route left one corner spacing to a held net after three
        routes; the stage stopped before writing anything.
+       With the sink bounded to 25 um of its group (``23ccd41``), the die's
+       trial routed clean. On release 1.2's run of record (tile run 20, die
+       run 24), both trials of record passed their full sign-off with
+       ``frozen`` 0 changes and ``nets_rerouted`` 4, their own nets
+       (``runs/metal-eco-04.rst``).
    * - R17
      - A full group takes about 2.0 um2, so thirty groups take 59 um2, 0.75
        points of utilization over the L, which the frozen outline cannot hold
@@ -298,6 +303,11 @@ the covering tests and runs are recorded in runs/.
        size the inputs still over 40 ps after the routing; the session fails
        if one stays over.
      - The session's own failure on an input left over 40 ps, and the die's
-       ``electrical`` check in the next run of record. A round on a copy of
-       die run 23's finished database is recorded with that run; the next
-       run of record has not run.
+       ``electrical`` check. In die run 24 (release 1.2's run of record) the
+       first round left ``u_tile2/fig_data[54]`` at 40.1 ps as in die run 23,
+       the second sized its driver, no input was left over 40 ps, and
+       ``electrical`` passed. Extracting before writing gave a database that
+       failed ``routing`` and ``lvs`` (die run 23r); writing and streaming
+       first, on the same input, passed both (die run 23s), so each round
+       writes, streams and then extracts
+       (``runs/die-24-run-of-record.rst``).

@@ -93,3 +93,8 @@ metal-eco-03,rast_tile,eco,26.2,0,10.0,0,0,4022.9,,51.5,tile trial eco/trial_til
 metal-eco-03t,rast_top,eco,,,,,,,,,die trial eco/trial_top on die run 23: sink 317 um from group g03; held-wire route left one M3 corner spacing to a held net after three routes; stage failed before writing
 die-23r,rast_top,eco,22.6,0,9.4,,,,,,third ECO session with rounds (116747b) run alone on a copy of die run 23's finished die: one round sized 6 drivers and routed 12 nets; no tile input over 40 ps and the router left 0 violations; sign-off passed electrical slack and equiv but failed routing (1306 corner spacings and 10943 minimum areas) and lvs (2 wires missing from the GDS); stopped before drc
 metal-eco-03t2,rast_top,eco,22.6,0,8.5,,,,,,die trial eco/trial_top at 23ccd41 on die run 23 with its sink bounded to 25 um (tile_reset_n[3] 5.3 um away): 4 nets routed clean in 447 s; sign-off frozen 0 changes nets_rerouted 4 equiv slack routing drc lvs pass; fails electrical (the base's pin) levels (no tile report in that checkout) and record
+die-23s,rast_top,eco,,,,,,,,,third ECO session at 96704cf (rounds; write and stream before extraction) run alone on a copy of die run 23's finished die on 6 threads in 3152 s: one round sized 6 drivers and routed 12 nets; router 0 violations; 0 tile inputs over 40 ps; signoff --only routing lvs pass (die run 23r failed both with extraction before writing)
+tile-20,rast_tile,signoff,26.2,0,10.0,0,0,4022.9,27916,51.5,release 1.2 run of record (make signoff --record from an empty folder at 96704cf; second pass at ccb5df0 on the same build); same netlist and DEF as tile run 19; 42 min to views; SIGNOFF PASS 27 checks; spare scan floorplan Vt peak-stream (23.58 mW) and drop (0.304/0.321%) checks pass
+die-24,rast_top,signoff,22.6,0,8.5,0,0,1847.4,11552,,release 1.2 run of record on tile run 20's views; die to GDS in 3 h 8 min; third ECO session in two rounds (19 then 1 driver; u_tile2/fig_data[54] 40.1 to 33.4 ps); SIGNOFF PASS 29 checks at ccb5df0 (the first pass at 96704cf failed only on two stale pending rows); worst tile input 38.1 ps
+metal-eco-04,rast_tile,eco,26.2,0,10.0,0,0,4022.9,,51.5,tile trial of record eco/trial_tile on tile run 20: 4 nets routed with all other nets held in 502 s; SIGNOFF PASS 28 checks with frozen 0 changes and nets_rerouted 4; sink setup 225.9 to 168.7 ps
+metal-eco-04t,rast_top,eco,22.6,0,8.5,0,0,1847.4,,,die trial of record eco/trial_top on die run 24: sink tile_reset_n[3] 5.3 um from group g03; 4 nets routed clean in 430 s; SIGNOFF PASS 30 checks with frozen 0 changes nets_rerouted 4 and levels on tile run 20's report

@@ -10,41 +10,34 @@ the blanking drivers. The die is built in ASAP7 at 1.1 GHz: eight copies of the 
 
 ![The routed die of run 18, M1 to M6: eight L-shaped tiles in two mirrored rows, the top's wires entering each notch from the spine](runs/die-18.png)
 
-The design is signed off at commit `258fdbb`. `make signoff SIGNOFF_FLAGS=--record` ran from a
-clean checkout of it with an empty build folder on this machine, once to its end (tile run 11
-and die run 18, `runs/die-18-run-of-record.rst`, 01:01 to 05:35, both levels to GDS with the
-die's ECO in 3 h 44 min): 15 steps passed, both levels gave SIGNOFF PASS (the tile 27 checks, the
-die 29), the project's own checks passed, and `signoff/pending` holds no row. `signoff run
---release` then passed on both levels on that build (the tile 28 checks, the die 30), and
-`make handoff` gathered the hand-off from it. This is release 1.1; release 1.0 was commit
-`b798378`, whose die missed the tile views' 40 ps edge at 6 tile inputs.
+![Die run 24, release 1.2's finished die, with its 12 spare groups boxed in yellow (M1 and M2 dimmed)](runs/die-24-spares.png)
 
-- The tile `rast_tile`: SIGNOFF PASS (27 checks) in tile run 11, with its own scan, Vt,
-  floorplan, peak-stream and drop checks passing; the same figures as tile runs 09 and 10.
-- The die `rast_top`: SIGNOFF PASS (29 checks) in die run 18: setup +19.3 ps at SS and hold
-  +4.8 ps at FF in both modes, slew (every tile input under the views' 40 ps), DRC, LVS,
-  routing, equivalence with every tile input, the RTL check, the gate-level runs, coverage,
-  mutants and `levels`; its own checks (scan shift of all 16 chains, four-state reset, flat
-  timing across both levels in both modes, SLVT share, floorplan and channels, flat drop at 1.25
-  times the peak) pass. Its netlist and DEF are the same files as those of die run 17b, which
-  applied the ECO's third session by hand.
+Release 1.2 is the design at commit `ccb5df0`, signed off in its run of record (tile run 20
+and die run 24, `runs/die-24-run-of-record.rst`). `make signoff SIGNOFF_FLAGS=--record` ran
+from a clean checkout of `96704cf` with an empty build folder on this machine, built both
+levels to GDS with the die's three ECO sessions in 3 h 50 min (13:30 to 17:20), and signed off
+the tile; the die's sign-off then failed only because `signoff/pending` still held two rows
+under which nothing failed. `ccb5df0` empties that file and changes nothing that the build
+reads, and the same command ran again on the same build at `ccb5df0`: make rebuilt nothing,
+and every sign-off step and own check ran to its end (17:43 to 19:00): 17 steps passed, 0 failed, both
+levels SIGNOFF PASS (the tile 27 checks, the die 29 checks), and `signoff/pending` holds no
+row. `make handoff` gathered the hand-off from that build. One pass from an empty folder would take
+about 4 h 50 min on this machine, by the two passes' times (3 h 50 min of builds, then about
+1 h of sign-off steps after the die's build). Release 1.2 puts spare cells into both levels' base layers
+(20 groups in the tile, 12 in the top; specification, section Spare cells) and adds a
+metal-only change stage (`make metal-eco`), whose trials of record on this build passed their
+sign-off (`runs/metal-eco-04.rst`). The previous release is 1.1, commit `258fdbb` (tile run 11
+and die run 18, `runs/die-18-run-of-record.rst`); release 1.0 was commit `b798378`.
 
-Release 1.2 is open at the head of `main` and is not signed off. It puts spare cells into both
-levels' base layers (20 groups in the tile, 12 in the top; specification, section Spare cells)
-and adds a metal-only change stage (`make metal-eco`). Two attempts at its run of record have
-failed at the die. The second, `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
-at `9e375c5` (tile run 19 and die run 23, `runs/die-23-run-of-record.rst`), signed off the tile
-(SIGNOFF PASS, 27 checks; setup +26.2 ps, hold +10.0 ps, 51.5% over the L) and built the die to
-GDS, whose sign-off passed 28 of 29 checks: `electrical` failed on one tile input,
-`u_tile2/fig_data[54]`, at 40.05 ps against the views' 40 ps, which the ECO's third session had
-reported and let pass. The die's other figures are above release 1.1's (setup +22.6 ps, hold
-+8.5 ps; flat setup +25.6 ps and hold +8.4 ps between registers). The session now sizes and routes
-in rounds and fails rather than pass such a pin on (`116747b`, `453ef13`); not yet run in the flow.
-`signoff/pending` lists that miss, one row for each mode, until a run of record passes it. The tile's metal-only trial on
-tile run 19 passed its full sign-off; the die's trial failed in its routing with a sink 317 um
-from its group, and routed clean once the sink was bounded to 25 um (`23ccd41`,
-`runs/metal-eco-03.rst`). The figures below remain those of release 1.1 unless a row names
-another run.
+- The tile `rast_tile`: SIGNOFF PASS (27 checks) in tile run 20, with its own scan, Vt,
+  spare, floorplan, peak-stream and drop checks passing; the same netlist and DEF as tile run
+  19.
+- The die `rast_top`: SIGNOFF PASS (29 checks) in die run 24: setup +22.6 ps at SS and
+  hold +8.5 ps at FF in both modes, slew (every tile input under the views' 40 ps, the
+  ECO's third session in two rounds), DRC, LVS, routing, equivalence, the RTL check, the
+  gate-level runs, coverage, mutants and `levels`; its own checks (scan shift of all 16
+  chains, four-state reset, spares, flat timing across both levels in both modes, SLVT share,
+  floorplan and channels, flat drop at 1.25 times the peak) pass.
 
 The RTL was frozen at commit `374bcae`. Since then the tile's assertions judge only after a reset
 (commits `abcfe4c` and `ba6b7d6`), and the top gained a reset register for each tile and two scan
@@ -53,29 +46,32 @@ covers 100% of the RTL's lines and branches.
 
 ## Targets and measured results
 
-Each figure names its run and the commit whose flow produced it. Tile run 11 and die run 18 are
-the run of record at `258fdbb`.
+Each figure names its run and the commit whose flow produced it. Tile run 20 and die run 24 are
+release 1.2's run of record (built at `96704cf`, signed off at `ccb5df0` on the same build;
+`runs/die-24-run-of-record.rst` compares every figure with release 1.1).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, tile | 909 ps at SS 0.63 V 100 C, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +22.9 ps (SS), hold +8.0 ps (FF), both modes, extracted | signoff, tile run 11 (`258fdbb`) |
-| Clock, die | as above | setup +19.3 ps (SS), hold +4.8 ps (FF), both modes, extracted | signoff, die run 18 (`258fdbb`) |
-| Clock, flat across both levels | as above | setup +3.0 ps (SS), hold +6.3 ps (FF) in `func`; hold +6.3 ps (FF) in `shift`, every register of both levels clocked in both modes | `scripts/flat_timing.tcl` at `9921c14` on die run 19 (`f1c5216`, the same design as `258fdbb`) with tile run 13 (`runs/die-19-flat-shift.rst`); die run 18 gave the same `func` figures and +6.7 ps in `shift` with the gated registers left unclocked |
-| Slew | Liberty limits, 40 ps at the tile's data inputs | both levels pass; worst tile input 39.5 ps at SS on the flow's extraction (6 over, worst 43.0 ps, before the ECO's third session) | signoff, tile run 11 (`258fdbb`), die run 18 (`258fdbb`) |
-| Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload`, signoff (bench), tile run 11 (`258fdbb`) |
-| Close to last gray pixel | at most 20 cycles | 18 | testbench `+test=workload`, signoff (bench), tile run 11 (`258fdbb`) |
-| Figure input, pixel output delay | 500 ps, 455 ps | met in the die's sign-off (port budgets from the mean clock arrival) | signoff, die run 18 (`258fdbb`) |
-| Tile utilization | 52% | 51.2% routed over the L | `make check-floorplan-final`, tile run 11 (`258fdbb`) |
-| Channels between tiles | at most 10 um | 2.352 um (tile pitch 123.84 um) | `make check-die-final`, die run 18 (`258fdbb`) |
-| Scan chains, die | 16, balanced within 1% | 2,374 to 2,375 flops (0.04% apart), every chain shifts | `make check-scan-top`, die run 18 (`258fdbb`) |
-| SLVT share per level | at most 35% of instances | tile 1.03%, top 2.18% (2.65% of its logic cells) | `make check-vt-tile`, `check-vt-top`, tile run 11 (`258fdbb`), die run 18 (`258fdbb`) |
-| Static IR drop, tile share at 1.0 x | 0.8% | 0.306% VDD, 0.283% VSS (20.1 mW) | signoff and `make check-flat-ir-tile`, tile run 11 (`258fdbb`) |
-| Static IR drop, top share at 1.0 x | 1.6% | 0.958% VDD, 0.953% VSS from the bumps to the tile pins (168.3 mW) | signoff, die run 18 (`258fdbb`) |
-| Static IR drop at 1.25 x peak power, flat | at most 3% per rail | VDD 1.507%, VSS 1.252% (241.2 mW, bumps only), worst in `u_tile3` | `make check-flat-ir`, die run 18 (`258fdbb`) with tile run 11 (`258fdbb`) |
-| Peak workload power per tile | reported from extracted netlist activity | 23.16 mW (`peak_windows`, typical corner), 8.5% above the testbench's workload | `make check-peak-streams`, tile run 11 (`258fdbb`) |
-| Tile size | 26,000 instances (estimate) | 26,428 cells after synthesis, 27,192 placed | tile run 11 (`258fdbb`) |
-| Top size | 16,000 instances (estimate) | 6,093 cells after synthesis, 11,361 placed with its repeaters, clock and hold buffers | die run 18 (`258fdbb`) |
-| Die | about 224,000 instances placed | 228,897 (8 x 27,192 + 11,361), taps and fill aside | die run 18 (`258fdbb`) |
+| Clock, tile | 909 ps at SS 0.63 V 100 C, 27 ps setup and 8 ps hold uncertainty, 5% OCV | setup +26.2 ps (SS), hold +10.0 ps (FF), both modes, extracted | signoff, tile run 20 (`ccb5df0`) |
+| Clock, die | as above | setup +22.6 ps (SS), hold +8.5 ps (FF), both modes, extracted | signoff, die run 24 (`ccb5df0`) |
+| Clock, flat across both levels | as above | setup +25.6 ps (SS), hold +8.4 ps (FF) between registers in `func`; hold +8.4 ps (FF) in `shift`; every register of both levels clocked in both modes | `make check-flat-timing`, die run 24 with tile run 20 (`ccb5df0`) |
+| Slew | Liberty limits, 40 ps at the tile's data inputs | both levels pass; worst tile input 38.1 ps at SS (`u_tile2/fig_data[39]`) | signoff, tile run 20, die run 24 (`ccb5df0`) |
+| Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload`, signoff (bench), die run 24 (`ccb5df0`) |
+| Close to last gray pixel | at most 20 cycles | 18 | testbench `+test=workload`, signoff (bench), die run 24 (`ccb5df0`) |
+| Figure input, pixel output delay | 500 ps, 455 ps | met in the die's sign-off (port budgets from the mean clock arrival) | signoff, die run 24 (`ccb5df0`) |
+| Tile utilization | 52% | 51.5% routed over the L, spares included | `make check-floorplan-final`, tile run 20 (`ccb5df0`) |
+| Spare cells | about 20 full groups in the tile within 40 um2, about 12 in the top | 20 groups, 300 cells, 38.78 um2 in the tile; 12 groups, 180 cells, 23.27 um2 in the top (1.6% of its instances) | `make check-spares-tile`, `check-spares-top`, tile run 20, die run 24 (`ccb5df0`) |
+| Channels between tiles | at most 10 um | 2.352 um (tile pitch 123.84 um) | `make check-die-final`, die run 24 (`ccb5df0`) |
+| Scan chains, die | 16, balanced within 1% | 2,396 to 2,397 flops (0.04% apart, 38,338 in all), every chain shifts, the spare flops included | `make check-scan-top`, die run 24 (`ccb5df0`) |
+| SLVT share per level | at most 35% of instances | tile 1.78%, top 2.58% (3.50% of its logic cells) | `make check-vt-tile`, `check-vt-top`, tile run 20, die run 24 (`ccb5df0`) |
+| Static IR drop, tile share at 1.0 x | 0.8% | 0.304% VDD, 0.321% VSS (20.5 mW) | signoff and `make check-flat-ir-tile`, tile run 20 (`ccb5df0`) |
+| Static IR drop, top share at 1.0 x | 1.6% | 0.978% VDD, 0.974% VSS from the bumps to the tile pins (171.8 mW) | signoff, die run 24 (`ccb5df0`) |
+| Static IR drop at 1.25 x peak power, flat | at most 3% per rail | VDD 1.563%, VSS 1.257% (245.4 mW, bumps only), worst in `u_tile3` and `u_tile4` | `make check-flat-ir`, die run 24 with tile run 20 (`ccb5df0`) |
+| Peak workload power per tile | reported from extracted netlist activity | 23.58 mW (`peak_windows`, typical corner), 8.1% above the testbench's workload | `make check-peak-streams`, tile run 20 (`ccb5df0`) |
+| Tile size | 26,000 instances (estimate) | 26,428 cells after synthesis, 27,916 placed (300 of them spares) | tile run 20 (`ccb5df0`) |
+| Top size | 16,000 instances (estimate) | 6,093 cells after synthesis, 11,552 placed with its repeaters, clock and hold buffers and 180 spares | die run 24 (`ccb5df0`) |
+| Die | about 224,000 instances placed | 234,880 (8 x 27,916 + 11,552), taps and fill aside | die run 24 (`ccb5df0`) |
+| Metal-only change | a trial in the tile's centre and one in the spine, each through two spare inverters, SIGNOFF PASS with `frozen` and `nets_rerouted` equal to its own nets | tile: SIGNOFF PASS (28 checks), `frozen` 0 changes, `nets_rerouted` 4, 502 s; die: SIGNOFF PASS (30 checks), `frozen` 0 changes, `nets_rerouted` 4, 430 s | `make metal-eco`, `signoff/eco_trial_tile.toml`, `eco_trial_top.toml` on tile run 20 and die run 24 (`runs/metal-eco-04.rst`) |
 
 ## Using the repository
 
@@ -97,7 +93,8 @@ failed once in 13 min 56 s (7 passed, 1 failed): signoff's mutant runs for the t
 start one bench (`prlimit: failed to execute ... Text file busy`), a fault of the command's own
 run, not of a check; on one of `93673db`, with the proof of mutant 17 as a ninth step, it took
 13 min 53 s (9 passed, 0 failed), and on one of `41b4266` beside a die sign-off, 16 min 9 s (9
-passed, 0 failed). The tile's CI step also runs the spare check, and judges every
+passed, 0 failed); on one of `ccb5df0` (release 1.2) beside a die sign-off and two change
+sign-offs, 20 min 17 s (9 passed, 0 failed). The tile's CI step also runs the spare check, and judges every
 endpoint in `shift`, and `check-mutants-equivalent` proves the die's equivalent survivor.
 
 | Command | What it does |
@@ -108,7 +105,7 @@ endpoint in `shift`, and `check-mutants-equivalent` proves the die's equivalent 
 | `make ci-tile` | the tile through placement with the flow's checks, the floorplan check and the spare check |
 | `make check-spares`, `check-spares-tile`, `check-spares-top` | the spare groups of the placed tile (`BLOCK=`), or of each finished level: every group present and whole in LVT, fixed at its planned site, inputs on its own ties, outputs open, flops on `clk` ahead of every clock gate and in a chain, none in a blockage (the tile's notch); `--fault delete` or `--fault gate` breaks one group to show that it fails |
 | `make eco BLOCK=rast_top` | the die's ECO on its finished database, once for each finished database, always from the finish stage's copy `6_pre_eco.odb`: `flow/rast_top/eco.tcl` (repair, every net routed again), `flow/lib/eco_write.tcl` (the changes that keep every wire), then `flow/rast_top/eco_resize.tcl` (tile input drivers sized on the routed wires and only their nets routed again, in up to three rounds until no tile input is over the views' edge, failing otherwise, and the GDS), with their shared steps in `flow/lib/eco_cells.tcl` |
-| `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); a step whose earlier steps failed counts as failed and does not run; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI: 4 h 34 min on this machine at `258fdbb` (run of record, tile run 11 and die run 18; both levels to GDS with the die's three ECO sessions in 3 h 44 min) |
+| `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); a step whose earlier steps failed counts as failed and does not run; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI: about 4 h 50 min on this machine for release 1.2 (tile run 20 and die run 24: both levels to GDS with the die's three ECO sessions in 3 h 50 min, then about 1 h of sign-off steps); 4 h 34 min at `258fdbb` (release 1.1) |
 | `make check-scan-tile`, `check-scan-top` | scan shift simulation (Verilator) through every chain of the finished netlist, flop by flop |
 | `make check-xprop` | four-state reset simulation (Icarus) of the RTL and the netlists |
 | `make check-vt-tile`, `check-vt-top` | SLVT share of each level |
@@ -142,46 +139,28 @@ with pytest and docutils. The kit is ASAP7 as installed with OpenROAD-flow-scrip
 
 ## Open items
 
-Release 1.2 (spare cells and metal-only changes) is open:
+Release 1.2 (`ccb5df0`, tile run 20 and die run 24) passes every sign-off check at both levels
+and every own check, and `signoff/pending` holds no row. What remains are weaknesses and runs
+not made:
 
-- No run of record with spares at both levels. The second attempt at `9e375c5` (tile run 19, die
-  run 23, `runs/die-23-run-of-record.rst`, 4 h 9 min to its end) signed off the tile and failed
-  the die's `electrical` check on one pin: `u_tile2/fig_data[54]` at 40.05 ps against 40 ps at
-  SS. The ECO's third session sized the 19 drivers over 36 ps on the routed wires, and routing
-  their nets again (with one DRT-1231 retry) moved this input from under 36 ps to 40.1 ps, which
-  the session printed and passed on. `116747b` makes the session size and route in rounds, at
-  most three, and fail if an input stays over 40 ps. Run alone on a copy of die run 23's
-  finished database (die run 23r), one round sized `fig_data[54]`'s driver and left no input over
-  40 ps, and sign-off's `electrical`, `slack` and `equiv` passed on it, but `routing` (1,306 corner
-  spacings, 10,943 minimum areas) and `lvs` (2 wires missing from the GDS) failed, though the
-  session's router left no violation. The cause is not found; that version extracted before it
-  wrote the database, unlike the session before, and `453ef13` restores the old order (write,
-  stream, extract) in every round. Neither change has run in the flow's own sequence yet.
-- Before-and-after figures of that run against release 1.1 (its record has the table): tile setup
-  +26.2 ps and hold +10.0 ps (+22.9, +8.0), die +22.6 ps and +8.5 ps (+19.3, +4.8), flat setup
-  +25.6 ps and hold +8.4 ps between registers (+3.0, +6.3), worst tile-input edge 40.1 ps on the
-  flow's extraction (39.5), 51.5% over the L (51.2%), 27,916 tile and 11,552 top logic cells
-  (27,192, 11,361), 234,880 die instances (228,897), `peak_windows` 23.58 mW a tile (23.16), flat
-  drop 1.563% VDD and 1.257% VSS at 1.25 times the peak (1.507%, 1.252%), tile build 47 min and
-  die build 2 h 41 min. These are figures of a die that is not signed off.
-- The die's third session's router ended with 244 violations of its own, nearly all spacing
-  between supply wiring and clock nets on the tree's double-spacing rule; sign-off's `drc` and
-  `routing` pass on that GDS. The first session's route ends with none.
-- The die's metal-only trial (`eco/trial_top`) failed on die run 23 as first written: its sink,
-  the nearest spine register with 100 ps of slack, stood 317 um from the group, and the held-wire
-  route left a corner spacing to a held neighbour on M3 after three routes; no net was changed,
-  since the stage stops before it writes. `23ccd41` bounds the sink to 25 um from its group; the
-  trial then took `tile_reset_n[3]`, 5.3 um away, and routed its 4 nets clean in 447 s with
-  every other net, cell and pin as in the base; its sign-off passed `frozen` (0 changes),
-  `equiv`, `slack`, `routing`, `drc` and `lvs` with `nets_rerouted` 4, and failed on the base's
-  slew pin, on `levels` (no tile sign-off in that checkout's build folder) and on `record` (no
-  first `--record` row), so it is not signed off (`runs/metal-eco-03.rst`).
-  The tile's trial on tile run 19 passed its full sign-off (SIGNOFF PASS, 28 checks; `frozen` 0
-  changes, `nets_rerouted` 4, setup +26.2 ps and hold +10.0 ps; through the sink 225.9 to 168.7 ps
-  of setup, 724 s), and the die timed flat with the changed tile passes in both modes with die
-  run 23's slacks (`make metal-eco-flat-timing`), but no trial is of record until the run is. The
-  die's configuration for a tile change
-  (`signoff/eco_tile_change_top.toml`) waits for the first functional change.
+- The run of record is two passes of `make signoff SIGNOFF_FLAGS=--record` on one build: the
+  first, from an empty folder at `96704cf`, built both levels and signed off the tile, and its
+  die sign-off failed only because `signoff/pending` still held die run 23's two rows, under
+  which nothing failed; the second, at `ccb5df0` (that file emptied, nothing else that the
+  build reads changed), rebuilt nothing and ran every sign-off step and own check to its end.
+  No single pass at `ccb5df0` from an empty folder has run.
+- `signoff run --release` has not run on release 1.2's build.
+- The die ECO's third session needed two rounds (19 drivers, then 1) and took 5,577 s, each
+  round a detailed route over the whole die; its router ends with 244 violations of its own,
+  nearly all spacing between supply wiring and clock nets on the tree's double-spacing rule,
+  which sign-off's `drc` and `routing` do not flag. Whether the metal-only stage's held-wire
+  route could serve it was not tried (`runs/die-24-run-of-record.rst`).
+- A database written after an extraction in the same session fails sign-off's `routing` and
+  `lvs` (die runs 16 and 23r); each ECO session therefore writes and streams before it
+  extracts (die run 23s). Die run 24's second round wrote its database after the first round's
+  extraction and a detailed route, and passed both; why the route mends it is not known.
+- The die's configuration for a tile change (`signoff/eco_tile_change_top.toml`) waits for
+  the first functional change. The trials of record are not functional changes.
 - The tile's repair margins stand at 13 ps for setup and 12 ps for hold (10 and 10 in release
   1.1), which took 358 more hold buffers than release 1.1 (838 against 480).
 - The die's draw of mutants leaves one survivor in every run of its function checks: mutant 17,
@@ -192,8 +171,8 @@ Release 1.2 (spare cells and metal-only changes) is open:
   Yosys's equivalence passes that it changes no output or register of `tile_intake`, and fails
   with bit 0 in its place. Signoff's own proof does not decide it within its minute at the die.
 
-Release 1.1 (`258fdbb`) passes every sign-off check at both levels in its run of record (tile run
-11, die run 18). What remains of it are weaknesses, not misses:
+Release 1.1 (`258fdbb`, the previous release) passed every sign-off check at both levels in its
+run of record (tile run 11, die run 18). Its weaknesses, as written for it:
 
 - The ECO's third session routes 42 nets again in 54 minutes, 51 of them in the detailed router,
   because the router visits the whole die in each pass (516 violations after the first pass, 280,
@@ -206,7 +185,8 @@ Release 1.1 (`258fdbb`) passes every sign-off check at both levels in its run of
   second session no longer streams a GDS that the third replaces; run at `7a1eb82` on a copy of
   die run 18's finish stage, the ECO gave the same netlist, DEF and GDS (die run 18r,
   `runs/die-18r-eco-steps.rst`). Release 1.2's changes to the flow (spares, repair margins,
-  input buffers, the ECO's base copy and retry) are listed above.
+  input buffers, the ECO's base copy, retry and rounds) are recorded in the run records of die
+  runs 21, 23 and 24.
 - On a new machine, `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at
   `f1c5216` (the release 1.1 design with later changes to CI, the ECO scripts' form and the
   records) rebuilt both levels to the same signed-off figures: tile run 13 and die run 19, 15 steps
@@ -218,5 +198,5 @@ Release 1.1 (`258fdbb`) passes every sign-off check at both levels in its run of
 - The tile's views read 27 to 33 ps better than flat timing in setup on the outputs, since one
   clock-to-output table serves setup and hold and carries the early derate. The paths from the
   tiles' outputs have 90.6 ps or more of setup in flat timing (die run 18).
-- The top has 11,361 of its own instances against the plan's estimate of 16,000; nothing is added
-  to reach an estimate.
+- The top has 11,361 of its own instances against the plan's estimate of 16,000 (11,552 with
+  release 1.2's spares); nothing is added to reach an estimate.
