@@ -219,7 +219,7 @@ and extraction in the session is therefore the cause of die run 23r's
 failures, as the design review's R21 row now records. It is a development
 run on a fourth session of die run 23, not a run of record.
 
-A variant that runs each round as a session of its own (``6c2046b``) was
+A variant that runs each round as a session of its own (``6c2046b``, die run 23t in ``runs.csv``) was
 written in case a second round in one session wrote such a database; it was
 started on a copy of die run 23's finished database and stopped before its
 end once this run's second round had passed ``routing`` and ``lvs``, and

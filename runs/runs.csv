@@ -98,3 +98,4 @@ tile-20,rast_tile,signoff,26.2,0,10.0,0,0,4022.9,27916,51.5,release 1.2 run of r
 die-24,rast_top,signoff,22.6,0,8.5,0,0,1847.4,11552,,release 1.2 run of record on tile run 20's views; die to GDS in 3 h 8 min; third ECO session in two rounds (19 then 1 driver; u_tile2/fig_data[54] 40.1 to 33.4 ps); SIGNOFF PASS 29 checks at ccb5df0 (the first pass at 96704cf failed only on two stale pending rows); worst tile input 38.1 ps
 metal-eco-04,rast_tile,eco,26.2,0,10.0,0,0,4022.9,,51.5,tile trial of record eco/trial_tile on tile run 20: 4 nets routed with all other nets held in 502 s; SIGNOFF PASS 28 checks with frozen 0 changes and nets_rerouted 4; sink setup 225.9 to 168.7 ps
 metal-eco-04t,rast_top,eco,22.6,0,8.5,0,0,1847.4,,,die trial of record eco/trial_top on die run 24: sink tile_reset_n[3] 5.3 um from group g03; 4 nets routed clean in 430 s; SIGNOFF PASS 30 checks with frozen 0 changes nets_rerouted 4 and levels on tile run 20's report
+die-23t,rast_top,eco,,,,,,,,,one-session-a-round third ECO session (6c2046b) as round 2 on a copy of die run 23's finished die on 4 threads: sized u_tile2/fig_data[54]'s driver and routed 2 nets; stopped in its detailed route once die run 24's second round had passed routing and lvs; no result; reverted by 124c1a9
