@@ -117,17 +117,26 @@ the covering tests and runs are recorded in runs/.
      - ``rst_n`` is registered at the west edge and carried with equal depth
        (three registers) to every unit, the eight tile ``rst_n`` ports
        included. ``fig_ready`` falls from the pin's first low sample, and
-       ``pix_valid`` is forced low one edge before the internal reset. Beats
-       that transfer at the first low sample and in the two edges after it
-       belong to windows closed before the reset.
+       ``pix_valid`` is forced low one edge before the internal reset. In a
+       reset of a die already reset in functional operation, with no scan
+       shift or capture since, beats that transfer at the first low sample
+       and in the two edges after it belong to windows closed before the
+       reset. After power-up, scan shift or capture the output register's
+       state is undefined until ``pix_valid`` falls after E0 + 2 of the
+       first reset, and the receiver holds ``pix_ready`` low until then or
+       discards what transfers.
      - The testbench's reset run, with a one-cycle pulse in mid-traffic and
-       an access in the first cycle after reset.
+       an access in the first cycle after reset. No test judges the beats of
+       the first reset after power-up, scan shift or capture. The testbench
+       judges none of them, and the four-state check lets ``pix_valid`` be
+       unknown until E0 + 2.
    * - R10
      - Clock insertion delay has no budget, and it seemed to use up the
        output and input port budgets of 455 and 500 ps.
      - medium
-     - Port budgets count from the mean clock arrival at the port registers,
-       and insertion delay is not taken from them. What remains is the
+     - Port budgets count from the clock arrival at a reference register,
+       the level's register nearest the mean arrival over all of its
+       registers, and insertion delay is not taken from them. What remains is the
        balance of the top's port registers against the tile's insertion
        delay, which is 211 ps at SS in the signed-off tile (tile run 04). The
        die's tree balances to it, and flat timing across both levels checks

@@ -125,11 +125,18 @@ at which ``rst_n`` is low. The die's pixel link has no reset term, and it can
 still deliver beats in the first edges of a reset (specification, section
 Reset).
 
+After power-up, scan shift or capture, the die's ``pix_valid``, ``pix_last``
+and ``pix_data`` are undefined until ``pix_valid`` falls after E0 + 2 of the
+first reset. Hold ``pix_ready`` low through E0 + 2 of that reset, or discard
+what transfers.
+
 Once the sender raises valid, it keeps valid high and the data stable until
 the transfer. You must hold ``fig_valid`` and ``fig_data`` this way on the
 figure link. The die and the tile hold ``pix_valid``, ``pix_last`` and
 ``pix_data`` this way on the pixel link, with one exception. Reset withdraws
-``pix_valid``, and the window it belonged to is lost.
+``pix_valid``, and the window it belonged to is lost. From E0 to E0 + k + 2
+of a reset at the die, and from E0 to E0 + k at the tile, you may withdraw
+or change the offer on the figure link, because nothing transfers there.
 
 Ready may rise and fall at any edge, with or without valid. An idle packet
 (kind 00) is a transfer like any other and has no effect.
@@ -330,14 +337,18 @@ A packet at the edge where reset is first sampled
 -------------------------------------------------
 
 At E0 nothing transfers on the figure link, even if ``fig_valid`` and
-``fig_ready`` are both high, because ``rst_n`` is low. The sender keeps the
-packet offered. It transfers at the first edge at which the level takes
+``fig_ready`` are both high, because ``rst_n`` is low. If the sender keeps
+the packet offered, it transfers at the first edge at which the level takes
 packets again (specification, section Reset) and acts on the reset
-configuration.
+configuration. The sender may also withdraw or change it during the reset
+(see `Transfer rules`_).
 
 At the tile, a group offered at E0 does not transfer either, and its window
 is lost. At the die, a beat offered at E0 with ``pix_ready`` high transfers.
-It belongs to a window closed before the reset and is correct. A window that
+If the die has already been reset in functional operation, with no scan
+shift or capture since, the beat belongs to a window closed before the reset
+and is correct. After power-up, scan shift or capture it belongs to no
+window, and so can the beats at E0 + 1 and E0 + 2 (see `Transfer rules`_). A window that
 has not sent its last beat when the die's ``pix_valid`` falls is lost, and
 you discard the beats of it that you have taken.
 

@@ -359,8 +359,10 @@ A tile sends a window as four beats, b = 0 to 3. Lane i = 2p + h (h = 0
 or 1) of the tile's ``pix_data`` is bits 4i + 3 to 4i, and it carries pixel
 (p, 4h + b). ``pix_last`` is high on beat 3.
 
-The die sends beat b of all eight tiles together. Bits 16t + 15 to 16t of
-the die's ``pix_data`` carry beat b of ``u_tile<t>``, and ``pix_last`` is
+The die sends beat b of all eight tiles together. Bits TILE_PIX_BITS x t +
+TILE_PIX_BITS - 1 to TILE_PIX_BITS x t of the die's ``pix_data`` carry beat b
+of ``u_tile<t>``, where TILE_PIX_BITS = 8 x ``WINDOW_ROWS`` is the width of
+the tile's ``pix_data``, and ``pix_last`` is
 high on beat 3. The die takes ``pix_last`` from the lane of ``u_tile0``, and
 an assertion checks that all eight tiles agree.
 
@@ -468,7 +470,8 @@ reset acts are lost.
 
 The edges below are counted at the level's ``rst_n`` pin. E0 is the first
 edge that samples the pin low, and k is the number of edges that sample it
-low. A pulse of one cycle has k = 1.
+low. A pulse of one cycle has k = 1. Each run of low samples is a reset with
+its own E0 and k, and each table below describes one reset.
 
 Tile reset
 ----------
@@ -500,7 +503,8 @@ buffer, the span and popcount data, the queue store, the data in the port
 register and its skid entry, and the per-row copies of the combine operation
 do not reset, because none of them is read after reset before it is written.
 ``pix_valid`` stays low until the first window after reset reaches the pixel
-port.
+port. Where the tables of two resets overlap, neither link transfers at an
+edge that either table gives as E0 to E0 + k.
 
 Die reset
 ---------
@@ -543,13 +547,27 @@ beat leaving while the logic behind the port is in reset.
      - The units leave reset, and a packet offered on the figure link
        transfers.
 
-Each beat that transfers from E0 on belongs to a window closed before the
-reset and is correct. A window whose last beat has not transferred when
-``pix_valid`` falls is lost, and you must discard the beats of it that you
-have already taken. ``pix_data`` and ``pix_last`` do not reset.
-``pix_valid`` stays low until the first window after reset reaches the die's
-output register. A pulse of one cycle in mid-traffic therefore clears every
-queue and both ports together (Homburg-RAST design review, row R9).
+In a reset of a die that has already been reset in functional operation,
+with no scan shift or capture since, each beat that transfers from E0 on
+belongs to a window closed before the reset and is correct. A window whose
+last beat has not transferred when ``pix_valid`` falls is lost, and you must
+discard the beats of it that you have already taken. ``pix_data`` and
+``pix_last`` do not reset. ``pix_valid`` stays low until the first window
+after reset reaches the die's output register. A pulse of one cycle in
+mid-traffic therefore clears every queue and both ports together
+(Homburg-RAST design review, row R9).
+
+After power-up, scan shift or capture, ``pix_valid``, ``pix_last`` and
+``pix_data`` are undefined until ``pix_valid`` falls after E0 + 2 of the
+first reset. Until then the output register keeps whatever state it had,
+and the edges E0 to E0 + 2 come before any reset edge of the logic behind
+it. Hold ``pix_ready`` low through E0 + 2 of that reset, or discard what
+transfers. Up to three beats of no window can transfer there, and one of
+them can carry ``pix_last``.
+
+Where the tables of two resets overlap, the figure link takes nothing at an
+edge that either table gives as E0 to E0 + k + 2, and ``pix_valid`` is low
+at an edge that either table gives as E0 + 3 to E0 + k + 3.
 
 
 Latency and throughput
@@ -557,7 +575,11 @@ Latency and throughput
 
 The close latency is the edge at which the last beat of a window transfers
 at the die's pixel port less the edge at which its close transferred at the
-figure port, with ``pix_ready`` high and no earlier window waiting. Each part
+figure port. It is given for a close without contention: ``pix_ready`` is
+high from the close to the window's last beat, no beat of an earlier window
+is waiting, the close comes at least four cycles after the previous close,
+and no packet ahead of it is held up by a figure-link stall or a waiting
+DOSE write. Each part
 in the table below is counted the same way between two ports. The top's
 figure path runs from the die's figure port to the tile's, the tile from its
 figure port to its pixel port, and the top's pixel path from the tile's pixel
@@ -620,7 +642,8 @@ whole run.
      - 32.00
 
 The measured latency is the sum of the stages, which leaves a margin of two
-cycles under the limit. A stage added for timing closure comes out of this
+cycles under the limit. The stages and the 18 cycles are the same for every
+``WINDOW_ROWS``. A stage added for timing closure comes out of this
 margin, and the table of stages is kept current.
 
 
@@ -656,9 +679,17 @@ Clock gates are instances of the ``clock_gate`` wrapper, which holds an
 ``ICGx1_ASAP7_75t_L``. Its test enable is ``scan_en`` OR ``test_mode``,
 which keeps gated registers clocked in shift and in capture. Because every
 clock gate passes every edge in capture, a window keeps only its first group
-unless it is copied again, and the binning copies of the figure's first row
-load bits 31 to 16 of each packet that enters binning. You must leave capture
-through a reset.
+unless it is copied again, and the binner's copies of the stripe origins
+load bits 31 to 16 of each packet that enters binning.
+
+You must leave capture through a reset. Keep ``scan_en`` low, and bring
+``test_mode`` low during that reset, so that the first edge at which the
+units run again and every later edge sample it low. That edge is E0 + k + 3
+at the die and E0 + k at the tile (see `Reset`_). At the die, such an edge
+that samples ``test_mode`` high loads the binner's copies of the stripe
+origins from whatever packet data stands at its input, and figures are then
+binned against the wrong stripes. What the pixel link does until the reset has
+acted is given in `Die reset`_.
 
 The top's tree starts at the west ``clk`` pin, runs a trunk east along the
 spine and feeds the eight tile ``clk`` pins and the top's registers. The
@@ -679,9 +710,14 @@ come from the relay beside them.
 Port budgets
 ============
 
-Port budgets count from the mean clock arrival at the port registers, not
-from the ``clk`` pin. Clock insertion delay is therefore not taken from a
-port budget.
+Port budgets count from the clock arrival at a reference register, not from
+the ``clk`` pin. The reference is the register of the level whose arrival,
+midway between early and late, lies nearest the mean arrival over all of the
+level's registers, the largest distance over the corners deciding. Clock
+gates are not counted, and at the die neither are the registers inside the
+tiles. Clock insertion delay is therefore not taken from a port budget. The
+port registers themselves can arrive earlier or later than the reference,
+within the sign-off limit for registers on port paths.
 
 Die ports
 ---------
@@ -732,8 +768,8 @@ Tile ports
 Each tile port lies on a path from a register of one level to a register of
 the other. The tile's part and the top's part of such a path add up to one
 period less the setup uncertainty, 882 ps in ``func`` and 9.973 ns in
-``shift``. Both parts count from the mean clock arrival at their port
-registers. The rule therefore holds only while the top's registers on these
+``shift``. Each part counts from the reference register of its own level. The rule
+therefore holds only while the top's registers on these
 paths are balanced against the tile's clock insertion delay (see
 `Clocks and modes`_).
 
