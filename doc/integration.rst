@@ -13,17 +13,13 @@ floorplan and budgets are in the specification (Homburg-RAST specification),
 and its ports and registers in the interface document (Homburg-RAST
 interface).
 
-Both levels are signed off at release 1.1. One ``make signoff`` from a clean
-checkout with an empty build folder rebuilt the tile (tile run 11) and the die
-with its three ECO sessions (die run 18), and both passed their sign-off and
-the release bars, with the project's own checks passing. Release 1.0, whose
-die missed the tile views' 40 ps edge limit at 6 tile inputs, is superseded.
-Figures that name die run 16b come from the first two ECO sessions, which die
-run 18 repeats unchanged; the third session resizes 21 drivers of tile inputs
-and routes only their 42 nets again, which moves such figures slightly (the
-mean clock arrival at the top's registers, late, SS, from 538.1 to 539.0 ps,
-die run 17b, whose netlist and DEF die run 18 repeats). The open items are
-listed under `Known limits`_.
+Both levels are signed off at release 1.2, whose run of record is tile run
+20 and die run 24. ``make signoff`` built the tile and the die, with the
+die's three ECO sessions, from a clean checkout with an empty build folder,
+and both levels passed their sign-off with the project's own checks passing.
+Tile run 21 and die run 25 built the same flow again in one pass from an
+empty folder, and their sign-off gave the same figures. Figures that name
+them were measured there. The open items are listed under `Known limits`_.
 
 
 What you receive
@@ -67,12 +63,12 @@ file. A file that no sign-off run has judged is marked "not judged".
    * - GDS
      - die
      - full layout with the eight tiles' own GDS in it
-     - streamed after the ECO of die run 18 and judged by its sign-off,
+     - streamed after the ECO of die run 24 and judged by its sign-off,
        which passed
    * - netlist and SPEF
      - die
      - routed netlist of the top and its parasitics
-     - from die run 18 after its ECO, judged by its sign-off
+     - from die run 24 after its ECO, judged by its sign-off
    * - LEF and Liberty
      - die
      -
@@ -81,16 +77,15 @@ file. A file that no sign-off run has judged is marked "not judged".
      - tile and die
      - clock, case analysis, drivers, loads and port budgets
      - written, and read by both levels' sign-off in the run of record
-       (tile run 11, die run 18)
+       (tile run 20, die run 24)
    * - peak workload
      - die
      - five streams with their expected output, and the tile power of each
-     - measured on the finished tile (tile run 11, the same figures as
-       tile run 09)
+     - measured on the finished tile (tile run 20)
    * - drop maps
      - die
      - flat static drop of each rail at 1.25 times the peak power
-     - die run 18 after its ECO, with tile run 11
+     - die run 24 after its ECO, with tile run 20
    * - grid and Vt figures
      - tile and die
      - tables and a picture of each level's grid, and the Vt mix
@@ -112,46 +107,52 @@ column taps and balances its registers at the slow corner. Each column's two
 tile ``clk`` pins have a driver of their own, fed from the trunk beside the
 tap, and arrive earlier than the top's registers by the tile's insertion
 delay, which the tree reads from the tile's Liberty view. In the routed die
-the tile registers and the top's registers are clocked within 17 ps of each
-other at SS (554.2 against 538.1 ps mean, late, flat, die run 16b). The registers of
-the broadcast entry are clocked about 50 ps ahead of the others, because they
-drive the figure pins of all eight tiles.
+the tile registers and the top's registers are clocked within 16.1 ps of
+each other at SS (569.9 against 553.8 ps mean, late, flat, die run 25). The
+registers of the broadcast entry are clocked about 50 ps ahead of the
+others, because they drive the figure pins of all eight tiles.
+
+The port budgets count from a reference register of each level, the one
+whose clock arrival lies nearest the mean arrival over all of the level's
+registers at the corner in question (specification, section Port budgets).
+At the die the registers inside the tiles are not counted. Each register's
+arrival is taken midway between its early and late arrival. The table gives
+that mean, as the sign-off of release 1.2 measured it, and the register that
+sign-off took as the reference at each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Die, ``clk`` pin to the top's registers
-     - Tile, ``clk`` pin to its registers (mean)
+     - Die, ``clk`` pin to the mean over the top's registers
+     - Tile, ``clk`` pin to the mean over its registers
      - Tile Liberty view, clock tree path (rising edge)
    * - SS
-     - 504.5 ps at the port registers, and 538.1 ps mean over all (480.9
-       to 558.5 ps, late, flat)
-     - 211.3 ps
-     - 173.2 to 200.5 ps
+     - 519.6 ps (``packet_data[28]``)
+     - 212.5 ps (``u_pop.g_tree[1].quarter_count[11]``)
+     - 173.1 to 201.7 ps
    * - TT
-     - 393.1 ps at the port registers
-     - 157.0 ps
-     - 131.1 to 153.4 ps
+     - 407.9 ps (``u_pixel_gather.g_lane[0].u_relay.skid_data[6]``)
+     - 157.9 ps (``spare_g13_flop1``)
+     - 131.1 to 154.3 ps
    * - FF
-     - 328.4 ps at the port registers
-     - 125.9 ps
-     - 106.8 to 126.4 ps
+     - 342.7 ps (``u_pixel_gather.beat_pixels[85]``)
+     - 126.7 ps (``back[985]``)
+     - 106.8 to 127.2 ps
 
-The tile's means come from its release sign-off on the build of tile run 09,
-and the ranges from its Liberty views of tile run 07, which were not read
-again. The die's figures come from its sign-off and its flat
-timing (die run 16b).
+The means and reference registers come from the sign-off of tile run 21 and
+die run 25, and the tile's clock tree paths from the Liberty views of tile
+run 21. In ``func`` the die's port registers are clocked up to 15.3 ps away
+from the mean at SS (``scan_in_sample[7]``, late), and the tile's up to
+11.3 ps (``dose[9]``, early).
 
-The die's port budgets count from the mean clock arrival at its port
-registers, not from the ``clk`` pin. The register in the decompression die
-that drives ``fig_data``, and the one in the blanking drivers that captures
-``pix_data``, must therefore be clocked together with the die's port
-registers. Your clock tree must reach the die's ``clk`` pin earlier than
-those registers by the die's insertion delay at its port registers, which the
-table above gives for each corner. If you place the tile on its own, drive
-its ``clk`` pin earlier than your registers by the tile's insertion delay in
-the same way.
+Clock the register in the decompression die that drives ``fig_data``, and
+the one in the blanking drivers that captures ``pix_data``, together with the
+die's reference, not with its port registers. Your clock tree must reach the
+die's ``clk`` pin earlier than those registers by the die's mean arrival in
+the table, at each corner. If you place the tile on its own, drive its
+``clk`` pin earlier than your registers by the tile's mean arrival in the
+same way.
 
 
 Reset
@@ -187,12 +188,31 @@ sample it low (specification, section Reset).
      - a packet offered transfers
      - ``pix_valid`` stays low until the first window after reset
 
-Every beat that transfers from E0 on belongs to a window closed before the
-reset and is correct. A window whose last beat has not transferred when
-``pix_valid`` falls is lost, and you must discard the beats of it that you
-have taken. Every other packet taken before the reset is lost, and the
-configuration returns to its reset values. Keep ``fig_valid`` and its packet
-offered through the reset if you want the packet taken afterwards.
+If the die has already been reset in functional operation, with no scan
+shift or capture since, every beat that transfers from E0 on belongs to a
+window closed before the reset and is correct. A window whose last beat has
+not transferred when ``pix_valid`` falls is lost, and you must discard the
+beats of it that you have taken. Every other packet taken before the reset
+is lost, and the configuration returns to its reset values.
+
+After power-up, scan shift or capture, ``pix_valid``, ``pix_last`` and
+``pix_data`` are undefined until ``pix_valid`` falls after E0 + 2 of the
+first reset. Hold ``pix_ready`` low through E0 + 2 of that reset, or discard
+what transfers. If the blanking drivers stay ready through it, they can take
+up to three beats that belong to no window, and one of them can carry
+``pix_last`` and move their window count.
+
+From E0 to E0 + k + 2 you may withdraw or change the packet offered on the
+figure link. Keep ``fig_valid`` and its packet offered through the reset if
+you want the packet taken afterwards. Each run of low samples of ``rst_n``
+is a reset of its own. Where two of them come closer than the table above,
+the figure link takes nothing at an edge that either table gives as E0 to
+E0 + k + 2, and ``pix_valid`` is low at an edge that either gives as E0 + 3
+to E0 + k + 3.
+
+To leave capture, keep ``scan_en`` low, apply a reset, and bring
+``test_mode`` low so that E0 + k + 3 and every later edge sample it low
+(specification, section Clocks and modes).
 
 After reset every tile has stripe origin 0. Write ORIGIN to each tile, and
 the dose table and MODE if their reset values do not suit you, before the
@@ -214,9 +234,9 @@ and shifts through these flops in order:
 #. tile chain 2(c mod 2) and then tile chain 2(c mod 2) + 1 of ``u_tile<t>``,
 #. four top flops beside the east edge, next to ``scan_out[c]``.
 
-Each tile has four chains of 1,127 or 1,128 flops (tile run 09), and each
-die chain holds 2,374 or 2,375 flops (37,994 in all, 0.04% apart, die
-run 16b).
+Each tile has four chains of 1,137 or 1,138 flops (4,549 in all, tile run
+21), and each die chain holds 2,396 or 2,397 flops (38,338 in all, 0.04%
+apart, die run 24). The spare flops are in these counts.
 Each ``scan_in`` and ``scan_out`` pin has a register beside it, so these
 pins keep their port budgets in the functional mode without a timing
 exception.
@@ -265,14 +285,14 @@ bumps, and the drop in the package and the board is yours to budget.
      - Value
      - Run
    * - die power on the testbench's workload
-     - 168.3 mW
-     - die run 16b
+     - 171.8 mW
+     - die run 24
    * - tile power on the peak stream ``peak_windows``, typical corner
-     - 23.16 mW
-     - tile run 09
+     - 23.58 mW
+     - tile run 20
    * - die power in the flat drop analysis, 1.25 times the peak
-     - 241.2 mW
-     - die run 16b
+     - 245.4 mW
+     - die run 24
 
 The grid of each level, as measured in the finished databases:
 
@@ -358,20 +378,20 @@ at 0.078 um, and from M8 to M9 of 17 x 18 cuts at 0.114 um. The tile's vias use 
      - Limit
      - Run
    * - tile alone from its M6 pins, 1.0 times
-     - 0.31%
-     - 0.28%
+     - 0.30%
+     - 0.32%
      - 0.8%
-     - tile run 09
+     - tile run 20
    * - top, from the bumps to the tile pins, 1.0 times
-     - 0.96%
-     - 0.95%
+     - 0.98%
+     - 0.97%
      - 1.6%
-     - die run 16b
+     - die run 24
    * - whole die, flat from the bumps, 1.25 times the peak
-     - 1.51% (``u_tile3``)
-     - 1.25% (``u_tile3``)
+     - 1.56% (``u_tile3``)
+     - 1.26% (``u_tile4``)
      - 3%
-     - die run 16b
+     - die run 24
 
 The pictures ``rast_tile_grid.png`` (the tile's M5 and M6 straps with the
 notch) and ``rast_top_grid.png`` (the die's M7 to M9 with the bump pads) are
@@ -382,8 +402,9 @@ drop beside them.
 Port timing
 ===========
 
-The die's port budgets count from the mean clock arrival at its port
-registers (see `Clock`_). The external delays below are the largest that
+The die's port budgets count from the clock arrival at its reference
+register, which lies at the mean arrival over the top's registers (see
+`Clock`_). The external delays below are the largest that
 the die accepts, and the least is 0 ps at every port. They assume that a
 ``BUFx4_ASAP7_75t_R`` drives each input and that each output drives 10 fF
 (specification, section Port budgets).
@@ -414,43 +435,44 @@ the die accepts, and the least is 0 ps at every port. They assume that a
      - 500 ps
 
 In the ``shift`` mode every port but ``clk`` has 3 ns. The die met these
-budgets in its sign-off, with 54.6 ps of skew between its port registers (die
-run 16b).
+budgets in its sign-off, with its port registers up to 15.3 ps away from
+the mean clock arrival at SS (die run 25).
 
 If you place the tile itself, note that its Liberty views keep the data
 inputs' driver, a ``BUFx4``, and carry a ``max_transition`` of 40 ps on
 every data input. You must deliver an edge of at most 40 ps at each tile
 input. The clock port's driver is left out of the views, because the tool
-that writes them would count it into every arc. From release 1.2 on, each
-data input enters the tile through one ``BUFx2`` of its own, which the flow
-holds, and the views fail to build if a data input's pin capacitance passes
-1.5 fF; a tile with the reset and scan enable on buffer trees gave ``rst_n``
-10.8 fF, which the die could not drive to 40 ps from outside the notch (die
-run 21).
+that writes them would count it into every arc. Each data input enters the
+tile through one ``BUFx2`` of its own, which the flow holds, and the views
+fail to build if a data input's pin capacitance passes 1.5 fF. The largest
+is 0.91 fF, at FF (tile run 21).
 
 The tool also writes the views without the 5% on-chip variation, so each
 view adds it back, port by port. Every data input's setup and hold check
 carries the difference between the worst slack from that input with the
-derates and without them (up to 61 ps at SS, on ``scan_en``). An output's
+derates and without them (up to 56.2 ps at SS, tile run 21). An output's
 clock-to-output table serves setup and hold at the parent alike, so it
-carries the early derate, which suits hold. On the die of run 12 the views
-then read 4 to 13 ps worse than flat timing in setup and at most 5 ps
-better in hold on every input group, and at most 3.1 ps worse in hold on the
-outputs. On the outputs they read 28 to 31 ps better than flat timing in
-setup, so keep at least that much setup margin on paths from a tile output.
-In flat timing of die run 16b these paths have 90.7 ps or more. The tile
+carries the early derate, which suits hold. On the die of run 25, in
+``func``, the views read 6.3 to 12.3 ps worse than flat timing in setup and
+at most 4.4 ps better in hold on the data inputs, except that ``scan_in``
+reads up to 27.3 ps better in setup. On the outputs they read at most 3.6 ps
+worse in hold and 24.4 to 33.4 ps better in setup, so keep at least that
+much setup margin on paths from a tile output. In flat timing of die run 25
+these paths have 164.4 ps or more (``make flat-timing-views`` against
+``make check-flat-timing``). The tile
 needs the rest of the cycle behind ``rst_n``, which resets every unit, so
-drive each tile's ``rst_n`` from a register of its own beside the notch (tile
-run 07).
+drive each tile's ``rst_n`` from a register of its own beside the notch
+(specification, section Port budgets).
 
 
 Cell counts and Vt mix
 ======================
 
-The tile synthesizes to 26,428 cells and holds 27,192 logic cells when
-finished (tile run 09). The die's own logic places 11,361 cells with its
-repeaters, clock tree and hold buffers, 1,922 of them flops and 45 clock
-gates (die run 16b, after its ECO).
+The tile synthesizes to 26,428 cells and holds 27,916 logic cells when
+finished, 300 of them spares (tile run 20). The die's own logic places
+11,552 cells with its repeaters, clock tree, hold buffers and 180 spares,
+1,946 of them flops (24 of these spares) and 45 clock gates (die run 25,
+after its ECO).
 
 .. list-table::
    :header-rows: 1
@@ -461,19 +483,20 @@ gates (die run 16b, after its ECO).
      - SLVT
      - Netlist
    * - tile
-     - 27,192
-     - 98.86%
-     - 1.14%
-     - finished tile (tile run 09)
+     - 27,916
+     - 98.01%
+     - 1.99%
+     - finished tile (tile run 21)
    * - die's own cells
-     - 11,361
-     - 97.35%
-     - 2.65%
-     - finished die after its ECO (die run 16b)
+     - 11,552
+     - 96.50%
+     - 3.50%
+     - finished die after its ECO (die run 25)
 
 No cell of either level is RVT. Counted over all instances, with taps,
-fill and decaps, SLVT is 1.03% of the tile and 1.85% of the die's own
-instances. The specification's limit is 35% of the instances of each level.
+fill and decaps, SLVT is 1.78% of the tile and 2.58% of the die's own
+instances (tile run 20, die run 24). The specification's limit is 35% of
+the instances of each level.
 
 
 Spare cells
@@ -516,24 +539,28 @@ which takes the patched tile RTL with the new tile GDS and views.
 Known limits
 ============
 
-- The die's margins are thin. Before the ECO's third session 6 tile inputs
-  miss the tile views' 40 ps edge limit, worst 43.0 ps, because these pins lie
-  30 to 58 um inside the notch, where no top cell may stand, and the wire there
-  sets their edge. After it the worst tile input is at 39.5 ps on the flow's
-  extraction, and flat setup in ``func`` at SS is +3.0 ps (die run 18).
+- The tile inputs' edges leave little margin. These pins lie 30 to 58 um
+  inside the notch, where no top cell may stand, and the wire there sets
+  their edge. Before the ECO's third session 19 tile inputs are over 36 ps
+  and 3 over the tile views' 40 ps limit, worst ``u_tile1/test_mode`` at
+  42.7 ps (die run 25). After it the worst tile input is at 38.1 ps in
+  sign-off (``u_tile2/fig_data[39]``, die run 24).
 - The die's ECO sizes the drivers of the tile inputs to 36 ps (90% of the
   views' limit), routes every signal net again, writes the routed database
-  and extracts once. It then swaps the drivers of the tile inputs still over
-  36 ps to SLVT, which has the same footprint and moves no wire, on the
-  written database in a session of its own (49 drivers). A third session
-  sizes the drivers still over 36 ps on the routed wires and routes only
-  their nets again (21 drivers and 42 nets in die run 18, after which the
-  die passes its sign-off with setup +19.3 ps and hold +4.8 ps).
+  and extracts once (308 drivers and 11,570 nets in die run 24). It then
+  swaps the drivers of the tile inputs still over 36 ps to SLVT, which has
+  the same footprint and moves no wire, on the written database in a
+  session of its own (52 drivers in die run 25). A third session sizes the
+  drivers still over 36 ps on the routed wires and routes only their nets
+  again, in rounds until no tile input is over 40 ps (19 drivers and 38
+  nets, then 1 driver and 2 nets, in die run 24). The die then passes its
+  sign-off with setup +22.6 ps and hold +8.5 ps, and flat timing between
+  registers gives setup +25.6 ps and hold +8.4 ps in ``func``.
 - The die has no LEF or Liberty view.
 - The tile pitch is not two bump pitches, so the bumps fall differently over
   each tile, and the east tiles drop most. The flat drop analysis takes M8
   and M9 at the kit's estimate of 0.4 ohm a square and the bumps as ideal
-  sources, with no bump or package resistance (die run 16b).
+  sources, with no bump or package resistance (die run 24).
 - The pixel port is 128 bits wide because ``WINDOW_ROWS`` is 2. Another
   window height changes its width and the die's throughput.
 - A MODE write always reaches all tiles, and all tiles combine alike.

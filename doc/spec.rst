@@ -360,11 +360,11 @@ or 1) of the tile's ``pix_data`` is bits 4i + 3 to 4i, and it carries pixel
 (p, 4h + b). ``pix_last`` is high on beat 3.
 
 The die sends beat b of all eight tiles together. Bits TILE_PIX_BITS x t +
-TILE_PIX_BITS - 1 to TILE_PIX_BITS x t of the die's ``pix_data`` carry beat b
-of ``u_tile<t>``, where TILE_PIX_BITS = 8 x ``WINDOW_ROWS`` is the width of
-the tile's ``pix_data``, and ``pix_last`` is
-high on beat 3. The die takes ``pix_last`` from the lane of ``u_tile0``, and
-an assertion checks that all eight tiles agree.
+TILE_PIX_BITS - 1 to TILE_PIX_BITS x t of the die's ``pix_data`` carry beat
+b of ``u_tile<t>``, where TILE_PIX_BITS = 8 x ``WINDOW_ROWS`` is the width
+of the tile's ``pix_data``, and ``pix_last`` is high on beat 3. The die
+takes ``pix_last`` from the lane of ``u_tile0``, and an assertion checks
+that all eight tiles agree.
 
 
 Binning
@@ -559,10 +559,10 @@ mid-traffic therefore clears every queue and both ports together
 
 After power-up, scan shift or capture, ``pix_valid``, ``pix_last`` and
 ``pix_data`` are undefined until ``pix_valid`` falls after E0 + 2 of the
-first reset. Until then the output register keeps whatever state it had,
-and the edges E0 to E0 + 2 come before any reset edge of the logic behind
-it. Hold ``pix_ready`` low through E0 + 2 of that reset, or discard what
-transfers. Up to three beats of no window can transfer there, and one of
+first reset. Until then the output register keeps whatever state power-up
+or scan left in it, because the reset first acts on it at E0 + 2. Hold
+``pix_ready`` low through E0 + 2 of that reset, or discard what transfers.
+Up to three beats that belong to no window can transfer there, and one of
 them can carry ``pix_last``.
 
 Where the tables of two resets overlap, the figure link takes nothing at an
@@ -579,11 +579,10 @@ figure port. It is given for a close without contention: ``pix_ready`` is
 high from the close to the window's last beat, no beat of an earlier window
 is waiting, the close comes at least four cycles after the previous close,
 and no packet ahead of it is held up by a figure-link stall or a waiting
-DOSE write. Each part
-in the table below is counted the same way between two ports. The top's
-figure path runs from the die's figure port to the tile's, the tile from its
-figure port to its pixel port, and the top's pixel path from the tile's pixel
-port to the die's.
+DOSE write. Each part in the table below is counted the same way between two
+ports. The top's figure path runs from the die's figure port to the tile's,
+the tile from its figure port to its pixel port, and the top's pixel path
+from the tile's pixel port to the die's.
 
 .. list-table::
    :header-rows: 1
@@ -643,8 +642,8 @@ whole run.
 
 The measured latency is the sum of the stages, which leaves a margin of two
 cycles under the limit. The stages and the 18 cycles are the same for every
-``WINDOW_ROWS``. A stage added for timing closure comes out of this
-margin, and the table of stages is kept current.
+``WINDOW_ROWS``. A stage added for timing closure comes out of this margin,
+and the table of stages is kept current.
 
 
 Clocks and modes
@@ -688,8 +687,8 @@ units run again and every later edge sample it low. That edge is E0 + k + 3
 at the die and E0 + k at the tile (see `Reset`_). At the die, such an edge
 that samples ``test_mode`` high loads the binner's copies of the stripe
 origins from whatever packet data stands at its input, and figures are then
-binned against the wrong stripes. What the pixel link does until the reset has
-acted is given in `Die reset`_.
+binned against the wrong stripes. What the pixel link does until the reset
+has acted is given in `Die reset`_.
 
 The top's tree starts at the west ``clk`` pin, runs a trunk east along the
 spine and feeds the eight tile ``clk`` pins and the top's registers. The
@@ -711,13 +710,14 @@ Port budgets
 ============
 
 Port budgets count from the clock arrival at a reference register, not from
-the ``clk`` pin. The reference is the register of the level whose arrival,
-midway between early and late, lies nearest the mean arrival over all of the
-level's registers, the largest distance over the corners deciding. Clock
-gates are not counted, and at the die neither are the registers inside the
-tiles. Clock insertion delay is therefore not taken from a port budget. The
-port registers themselves can arrive earlier or later than the reference,
-within the sign-off limit for registers on port paths.
+the ``clk`` pin. At each corner the reference is the register of the level
+whose arrival, midway between early and late, lies nearest the mean arrival
+over all of the level's registers at that corner, so it can be a different
+register at each corner. Clock gates are not counted, and at the die neither
+are the registers inside the tiles. Clock insertion delay is therefore not
+taken from a port budget. The port registers themselves can arrive earlier
+or later than the reference, within the sign-off limit for registers on port
+paths.
 
 Die ports
 ---------
@@ -768,10 +768,9 @@ Tile ports
 Each tile port lies on a path from a register of one level to a register of
 the other. The tile's part and the top's part of such a path add up to one
 period less the setup uncertainty, 882 ps in ``func`` and 9.973 ns in
-``shift``. Each part counts from the reference register of its own level. The rule
-therefore holds only while the top's registers on these
-paths are balanced against the tile's clock insertion delay (see
-`Clocks and modes`_).
+``shift``. Each part counts from the reference register of its own level.
+The rule therefore holds only while the top's registers on these paths are
+balanced against the tile's clock insertion delay (see `Clocks and modes`_).
 
 The tile's constraints give each side 30% of the period, 273 ps, on every
 port group. The tile's timing alone gives the slack behind each group at that
