@@ -404,8 +404,8 @@ Port timing
 
 The die's port budgets count from the clock arrival at its reference
 register, which lies at the mean arrival over the top's registers (see
-`Clock`_). The external delays below are the largest that
-the die accepts, and the least is 0 ps at every port. They assume that a
+`Clock`_). The external delays below are the largest that the die accepts,
+and the least is 0 ps at every port. They assume that a
 ``BUFx4_ASAP7_75t_R`` drives each input and that each output drives 10 fF
 (specification, section Port budgets).
 
@@ -452,17 +452,17 @@ view adds it back, port by port. Every data input's setup and hold check
 carries the difference between the worst slack from that input with the
 derates and without them (up to 56.2 ps at SS, tile run 21). An output's
 clock-to-output table serves setup and hold at the parent alike, so it
-carries the early derate, which suits hold. On the die of run 25, in
-``func``, the views read 6.3 to 12.3 ps worse than flat timing in setup and
-at most 4.4 ps better in hold on the data inputs, except that ``scan_in``
-reads up to 27.3 ps better in setup. On the outputs they read at most 3.6 ps
-worse in hold and 24.4 to 33.4 ps better in setup, so keep at least that
-much setup margin on paths from a tile output. In flat timing of die run 25
-these paths have 164.4 ps or more (``make flat-timing-views`` against
-``make check-flat-timing``). The tile
-needs the rest of the cycle behind ``rst_n``, which resets every unit, so
-drive each tile's ``rst_n`` from a register of its own beside the notch
-(specification, section Port budgets).
+carries the early derate, which suits hold. On die run 25, in ``func``, the
+views read 6.3 to 12.3 ps worse than flat timing in setup and at most 4.4 ps
+better in hold on the data inputs, except that ``scan_in`` reads up to 27.3
+ps better in setup, where flat timing has 393.5 ps or more. On the outputs
+they read at most 3.6 ps worse in hold and 24.4 to 33.4 ps better in setup,
+so keep at least that much setup margin on paths from a tile output. In flat
+timing of die run 25 these paths have 164.4 ps or more (``make
+flat-timing-views`` against ``make check-flat-timing``). The tile needs the
+rest of the cycle behind ``rst_n``, which resets every unit, so drive each
+tile's ``rst_n`` from a register of its own beside the notch (specification,
+section Port budgets).
 
 
 Cell counts and Vt mix

@@ -99,3 +99,5 @@ die-24,rast_top,signoff,22.6,0,8.5,0,0,1847.4,11552,,release 1.2 run of record o
 metal-eco-04,rast_tile,eco,26.2,0,10.0,0,0,4022.9,,51.5,tile trial of record eco/trial_tile on tile run 20: 4 nets routed with all other nets held in 502 s; SIGNOFF PASS 28 checks with frozen 0 changes and nets_rerouted 4; sink setup 225.9 to 168.7 ps
 metal-eco-04t,rast_top,eco,22.6,0,8.5,0,0,1847.4,,,die trial of record eco/trial_top on die run 24: sink tile_reset_n[3] 5.3 um from group g03; 4 nets routed clean in 430 s; SIGNOFF PASS 30 checks with frozen 0 changes nets_rerouted 4 and levels on tile run 20's report
 die-23t,rast_top,eco,,,,,,,,,one-session-a-round third ECO session (6c2046b) as round 2 on a copy of die run 23's finished die on 4 threads: sized u_tile2/fig_data[54]'s driver and routed 2 nets; stopped in its detailed route once die run 24's second round had passed routing and lvs; no result; reverted by 124c1a9
+tile-21,rast_tile,signoff,26.2,0,10.0,0,0,4022.9,27916,51.5,release 1.2 in one pass (make signoff --record from an empty folder at c6f6fc0 on a new machine; 24 min to views); runs/signoff.csv unchanged; SIGNOFF PASS 27 checks and 28 with --release; own checks pass with tile run 20's figures
+die-25,rast_top,signoff,22.6,0,8.5,0,0,1847.4,11552,,release 1.2 in one pass on tile run 21's views; die to GDS in 1 h 35 min (third ECO session 19 then 1 driver as in die run 24); SIGNOFF PASS 29 checks; whole pass 17 steps passed in 2 h 25 min; runs/signoff.csv unchanged

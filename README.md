@@ -14,16 +14,19 @@ the blanking drivers. The die is built in ASAP7 at 1.1 GHz: eight copies of the 
 
 Release 1.2 is the design at commit `ccb5df0`, signed off in its run of record (tile run 20
 and die run 24, `runs/die-24-run-of-record.rst`). `make signoff SIGNOFF_FLAGS=--record` ran
-from a clean checkout of `96704cf` with an empty build folder on this machine, built both
+from a clean checkout of `96704cf` with an empty build folder on an earlier machine, built both
 levels to GDS with the die's three ECO sessions in 3 h 50 min (13:30 to 17:20), and signed off
 the tile; the die's sign-off then failed only because `signoff/pending` still held two rows
 under which nothing failed. `ccb5df0` empties that file and changes nothing that the build
 reads, and the same command ran again on the same build at `ccb5df0`: make rebuilt nothing,
 and every sign-off step and own check ran to its end (17:43 to 19:00): 17 steps passed, 0 failed, both
 levels SIGNOFF PASS (the tile 27 checks, the die 29 checks), and `signoff/pending` holds no
-row. `make handoff` gathered the hand-off from that build. One pass from an empty folder would take
-about 4 h 50 min on this machine, by the two passes' times (3 h 50 min of builds, then about
-1 h of sign-off steps after the die's build). Release 1.2 puts spare cells into both levels' base layers
+row. `make handoff` gathered the hand-off from that build. On a new machine of the same kind, one
+pass of the same command from an empty folder at `c6f6fc0` (which differs from `ccb5df0` only in
+documents and records) built and signed off both levels in 2 h 25 min, 17 steps passed and 0 failed,
+and left `runs/signoff.csv` unchanged (tile run 21 and die run 25, `runs/die-25-single-pass.rst`);
+`signoff run --release` on that build gave SIGNOFF PASS at both levels (the tile 28 checks, the die
+30). Release 1.2 puts spare cells into both levels' base layers
 (20 groups in the tile, 12 in the top; specification, section Spare cells) and adds a
 metal-only change stage (`make metal-eco`), whose trials of record on this build passed their
 sign-off (`runs/metal-eco-04.rst`). The previous release is 1.1, commit `258fdbb` (tile run 11
@@ -58,7 +61,7 @@ release 1.2's run of record (built at `96704cf`, signed off at `ccb5df0` on the 
 | Slew | Liberty limits, 40 ps at the tile's data inputs | both levels pass; worst tile input 38.1 ps at SS (`u_tile2/fig_data[39]`) | signoff, tile run 20, die run 24 (`ccb5df0`) |
 | Gray pixels per cycle at the die | at least 32 | 32.00 | testbench `+test=workload`, signoff (bench), die run 24 (`ccb5df0`) |
 | Close to last gray pixel | at most 20 cycles | 18 | testbench `+test=workload`, signoff (bench), die run 24 (`ccb5df0`) |
-| Figure input, pixel output delay | 500 ps, 455 ps | met in the die's sign-off (port budgets from the mean clock arrival) | signoff, die run 24 (`ccb5df0`) |
+| Figure input, pixel output delay | 500 ps, 455 ps | met in the die's sign-off (port budgets from the register nearest the mean clock arrival) | signoff, die run 24 (`ccb5df0`) |
 | Tile utilization | 52% | 51.5% routed over the L, spares included | `make check-floorplan-final`, tile run 20 (`ccb5df0`) |
 | Spare cells | about 20 full groups in the tile within 40 um2, about 12 in the top | 20 groups, 300 cells, 38.78 um2 in the tile; 12 groups, 180 cells, 23.27 um2 in the top (1.6% of its instances) | `make check-spares-tile`, `check-spares-top`, tile run 20, die run 24 (`ccb5df0`) |
 | Channels between tiles | at most 10 um | 2.352 um (tile pitch 123.84 um) | `make check-die-final`, die run 24 (`ccb5df0`) |
@@ -94,7 +97,8 @@ start one bench (`prlimit: failed to execute ... Text file busy`), a fault of th
 run, not of a check; on one of `93673db`, with the proof of mutant 17 as a ninth step, it took
 13 min 53 s (9 passed, 0 failed), and on one of `41b4266` beside a die sign-off, 16 min 9 s (9
 passed, 0 failed); on one of `ccb5df0` (release 1.2) beside a die sign-off and two change
-sign-offs, 20 min 17 s (9 passed, 0 failed). The tile's CI step also runs the spare check, and judges every
+sign-offs, 20 min 17 s (9 passed, 0 failed); on one of `c8e634c`, on a newer machine beside the die's
+release sign-off, 9 min 18 s (9 passed, 0 failed). The tile's CI step also runs the spare check, and judges every
 endpoint in `shift`, and `check-mutants-equivalent` proves the die's equivalent survivor.
 
 | Command | What it does |
@@ -105,7 +109,7 @@ endpoint in `shift`, and `check-mutants-equivalent` proves the die's equivalent 
 | `make ci-tile` | the tile through placement with the flow's checks, the floorplan check and the spare check |
 | `make check-spares`, `check-spares-tile`, `check-spares-top` | the spare groups of the placed tile (`BLOCK=`), or of each finished level: every group present and whole in LVT, fixed at its planned site, inputs on its own ties, outputs open, flops on `clk` ahead of every clock gate and in a chain, none in a blockage (the tile's notch); `--fault delete` or `--fault gate` breaks one group to show that it fails |
 | `make eco BLOCK=rast_top` | the die's ECO on its finished database, once for each finished database, always from the finish stage's copy `6_pre_eco.odb`: `flow/rast_top/eco.tcl` (repair, every net routed again), `flow/lib/eco_write.tcl` (the changes that keep every wire), then `flow/rast_top/eco_resize.tcl` (tile input drivers sized on the routed wires and only their nets routed again, in up to three rounds until no tile input is over the views' edge, failing otherwise, and the GDS), with their shared steps in `flow/lib/eco_cells.tcl` |
-| `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); a step whose earlier steps failed counts as failed and does not run; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI: about 4 h 50 min on this machine for release 1.2 (tile run 20 and die run 24: both levels to GDS with the die's three ECO sessions in 3 h 50 min, then about 1 h of sign-off steps); 4 h 34 min at `258fdbb` (release 1.1) |
+| `make signoff` | both levels from a clean checkout to GDS, the die's ECO, `signoff run` on each level, and the project's own checks below, side by side where their inputs allow (`SIGNOFF_PARALLEL`, logs in `build/signoff_steps/`); a step whose earlier steps failed counts as failed and does not run; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; outside CI: 2 h 25 min in one pass for release 1.2 on this machine (tile run 21 and die run 25: both levels to GDS with the die's three ECO sessions in 1 h 59 min, then 26 min of sign-off steps); the run of record (tile run 20, die run 24) took 3 h 50 min for the builds on an earlier machine, and 4 h 34 min at `258fdbb` (release 1.1) |
 | `make check-scan-tile`, `check-scan-top` | scan shift simulation (Verilator) through every chain of the finished netlist, flop by flop |
 | `make check-xprop` | four-state reset simulation (Icarus) of the RTL and the netlists |
 | `make check-vt-tile`, `check-vt-top` | SLVT share of each level |
@@ -148,8 +152,8 @@ not made:
   die sign-off failed only because `signoff/pending` still held die run 23's two rows, under
   which nothing failed; the second, at `ccb5df0` (that file emptied, nothing else that the
   build reads changed), rebuilt nothing and ran every sign-off step and own check to its end.
-  No single pass at `ccb5df0` from an empty folder has run.
-- `signoff run --release` has not run on release 1.2's build.
+  A single pass from an empty folder at `c6f6fc0`, whose build reads the same files, passed
+  with the same figures (tile run 21, die run 25).
 - The die ECO's third session needed two rounds (19 drivers, then 1) and took 5,577 s, each
   round a detailed route over the whole die; its router ends with 244 violations of its own,
   nearly all spacing between supply wiring and clock nets on the tree's double-spacing rule,
