@@ -347,10 +347,10 @@ At the tile, a group offered at E0 does not transfer either, and its window
 is lost. At the die, a beat offered at E0 with ``pix_ready`` high transfers.
 If the die has already been reset in functional operation, with no scan
 shift or capture since, the beat belongs to a window closed before the reset
-and is correct. After power-up, scan shift or capture it belongs to no
-window, and so can the beats at E0 + 1 and E0 + 2 (see `Transfer rules`_). A window that
-has not sent its last beat when the die's ``pix_valid`` falls is lost, and
-you discard the beats of it that you have taken.
+and is correct. After power-up, scan shift or capture it can belong to no
+window, and so can the beats at E0 + 1 and E0 + 2 (see `Transfer rules`_).
+A window that has not sent its last beat when the die's ``pix_valid`` falls
+is lost, and you discard the beats of it that you have taken.
 
 An access in the first cycle after reset
 ----------------------------------------
