@@ -199,7 +199,7 @@ After power-up, scan shift or capture, ``pix_valid``, ``pix_last`` and
 ``pix_data`` are undefined until ``pix_valid`` falls after E0 + 2 of the
 first reset. Hold ``pix_ready`` low through E0 + 2 of that reset, or discard
 what transfers. If the blanking drivers stay ready through it, they can take
-up to three beats that belong to no window, and one of them can carry
+up to three beats that belong to no window, and any of them can carry
 ``pix_last`` and move their window count.
 
 From E0 to E0 + k + 2 you may withdraw or change the packet offered on the

@@ -559,11 +559,11 @@ mid-traffic therefore clears every queue and both ports together
 
 After power-up, scan shift or capture, ``pix_valid``, ``pix_last`` and
 ``pix_data`` are undefined until ``pix_valid`` falls after E0 + 2 of the
-first reset. Until then the output register keeps whatever state power-up
-or scan left in it, because the reset first acts on it at E0 + 2. Hold
-``pix_ready`` low through E0 + 2 of that reset, or discard what transfers.
-Up to three beats that belong to no window can transfer there, and one of
-them can carry ``pix_last``.
+first reset. Until then the pixel path runs on whatever state power-up,
+scan shift or capture left in it, because the reset first acts on the
+output register at E0 + 2. Hold ``pix_ready`` low through E0 + 2 of that
+reset, or discard what transfers. Up to three beats that belong to no window
+can transfer there, and any of them can carry ``pix_last``.
 
 Where the tables of two resets overlap, the figure link takes nothing at an
 edge that either table gives as E0 to E0 + k + 2, and ``pix_valid`` is low
