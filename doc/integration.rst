@@ -403,7 +403,7 @@ Port timing
 ===========
 
 The die's port budgets count from the clock arrival at its reference
-register, which lies at the mean arrival over the top's registers (see
+register, the top register nearest the mean arrival over the top's registers (see
 `Clock`_). The external delays below are the largest that the die accepts,
 and the least is 0 ps at every port. They assume that a
 ``BUFx4_ASAP7_75t_R`` drives each input and that each output drives 10 fF
